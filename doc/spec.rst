@@ -1,6 +1,108 @@
 Group rate evaluator
 ====================
 
+The group rate evaluator scores candidate MU-MIMO user groups for the MAC scheduler of a massive
+MIMO baseband. For a group of K users (K at most 8) of one subband it forms the stacked matrix A,
+whose first 32 rows hold the users' beam coefficients (row b, column k is h of user k at beam b)
+and whose last K rows are the noise-scaled identity (sigma in row 32+k, column k). A
+row-updating complex Givens array reduces A to the upper triangular factor R with a real positive
+diagonal. With d_k the squared diagonal r_kk^2, layer k has SINR_k = d_k / sigma^2 - 1 (MMSE with
+successive cancellation), and the group's sum rate is the sum over k of log2(d_k / sigma^2).
+
+The array is the row-updating triangular array of "Matrix Based Signal Processing on a
+Reconfigurable Hardware Accelerator" (sections 6.1 and 6.2), with R held in the cells. Its CORDIC
+cells are replaced by a multiplier-based boundary unit and rotation lanes. One instance serves one
+100 MHz carrier.
+
+The block is the level ``qrd``, implemented flat. Flat timing is the level's own timing.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Unit
+     - Function
+     - Clock
+   * - ``chan_load``
+     - AXI4-Stream channel input, 1024 beats a subband, writes the load side of the channel banks
+     - ungated clk
+   * - ``chan_bank``
+     - wrapper of one ``fakeram_256x64``, 8 instances
+     - ungated clk
+   * - ``desc_queue``
+     - descriptor input, sequence numbers, 2 entries
+     - ungated clk
+   * - ``stacker``
+     - reads the compute side, builds the beam rows, appends the sigma identity rows, feeds the
+       new column of an extension
+     - gated clk
+   * - ``sequencer``
+     - the wavefront schedule, job overlap, mode changes, error results
+     - clk
+   * - ``boundary``
+     - norm, reciprocal square root, rotation, d accumulation, one operation a cycle
+     - gated clk
+   * - ``lane``
+     - one rotated complex output a cycle with six real multipliers, ``LANES`` instances
+     - gated clk
+   * - ``cell_file``
+     - 28 complex cell states, ceil(LANES/2) read and write ports
+     - gated clk
+   * - ``xbuf``
+     - x values between the steps of a row
+     - gated clk
+   * - ``prefix_bank``
+     - wrapper of one ``fakeram7_256x34``, 4 instances
+     - gated clk
+   * - ``rate``
+     - SINR, log2 and sum rate of each finished job
+     - gated clk
+   * - ``res_out``
+     - result AXI4-Stream, two 128-bit beats a result
+     - ungated clk
+   * - ``ahb_regs``
+     - AHB-Lite slave, registers and the crossings to clk
+     - hclk
+   * - ``rst_sync``, ``cdc_sync``, ``cdc_handshake``, ``clk_gate``
+     - reset synchronisers, level synchronisers, request and acknowledge crossing, clock gate
+     - both
+
+``LANES`` (default 4, range 3 to 5) is the sizing parameter.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 8 54
+
+   * - Memory
+     - Macro
+     - Count
+     - Organisation
+   * - channel banks
+     - ``fakeram_256x64``
+     - 8
+     - side s (0 or 1), bank s*4 + user[1:0], address {user[5:2], beam[4:1]}, beams 2a and 2a+1
+       of one user in one word
+   * - prefix banks
+     - ``fakeram7_256x34``
+     - 4
+     - one stored prefix of up to 7 users, one rotation word for every step at a fixed address,
+       result words at 252 to 255
+
+A prefix bank stores beam row b (0 to 31) at column i (1 to 7) at address 7b + i - 1 and the
+identity row of user k at column i (k at most i) at address 224 + (i-1)i/2 + (k-1). A rotation
+whose x_i is exactly zero is stored as the identity code (c = 0, s = 0), which no real rotation
+has, so every word stays at its address whatever the data. Side registers of each bank hold valid,
+the user count p and sigma. A swap of channel sides clears every valid bit.
+
+The fakeram models return an unknown word when the previous cycle had no read, so read data is
+used only in the cycle after an enabled read.
+
 Arithmetic
 ----------
 
@@ -555,3 +657,39 @@ At three lanes a pair reads one candidate's cell a cycle and a 7-user pair takes
 The slot placement above then brings two updates of one cell of a 6-user group 5 cycles apart,
 so the sequencer must check the lane loop of each cell before a read, in addition to the static
 order. At five lanes an 8-user evaluation takes 433 cycles and extensions are unchanged.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Uncertainty setup / hold
+     - Source
+   * - ``clk``
+     - 1017.25 ps (983.04 MHz)
+     - 31 / 5 ps
+     - port ``clk``
+   * - ``hclk``
+     - 2500 ps (400 MHz)
+     - 75 / 5 ps
+     - port ``hclk``, asynchronous to clk
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns and ``scan_en`` is 1.
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV and 10% on the
+typical-only SRAM views.
+
+Each reset is synchronised in its own domain by a two-stage synchroniser and used synchronously,
+because the ASAP7 scan flops have no asynchronous reset. Five clock gates sit near the clk root,
+one each for the lanes with the cell file and xbuf, the boundary unit, the stacker, the rate unit
+and the prefix banks. The sequencer opens each a few cycles before it is needed, and the
+synchronised reset holds every gate open so that a reset acts on gated registers. The stream
+interfaces and the channel banks are on the ungated clock, because their traffic starts from
+outside. The test enable of every gate is ``scan_en``.
+
+Scan uses 12 chains: chains 0 to 10 in the clk domain, balanced, and chain 11 in the hclk domain,
+so no chain crosses clocks and no lockup latch is needed. No chain ends on a synchroniser's first
+stage. The scan ports are declared in the RTL with the outputs tied low, and the chains are
+stitched after placement.
