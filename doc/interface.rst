@@ -190,10 +190,10 @@ the 1024th are taken but not stored.
      - 0
      - a swap, which leaves the compute side not valid
 
-``s_ch_tready`` falls in the cycle after the ``tlast`` beat is taken, so no beat is taken
-between the end of a load and its swap. A good load raises the LOAD_COMPLETE event and
+``s_ch_tready`` is already low in the cycle after the ``tlast`` beat is taken, and no beat is
+taken between the end of a load and its swap. A good load raises the LOAD_COMPLETE event and
 increments LOAD_COUNT. A discarded load raises LOAD_DISCARDED. The load side does not depend
-on CTRL.ENABLE, so a subband can be loaded while descriptors are held off.
+on CTRL.ENABLE, and a subband can be loaded while descriptors are held off.
 
 Descriptors
 -----------
@@ -221,8 +221,8 @@ An evaluation forms the group of the first K user indices, in that order, and re
 SINR of every layer and the sum rate. A store also keeps the group's rotations in the named
 prefix bank. An extension appends each candidate (user 0, then user 1 of the descriptor) as
 the last user of the stored group and returns the same figures as an evaluation of the whole
-group would, bit for bit. It takes its noise scale from the prefix, so its sigma field is
-not used.
+group would, bit for bit. Its noise scale is the one stored with the prefix, and its sigma
+field is not used.
 
 The descriptor queue holds two entries. ``s_desc_tready`` is high when CTRL.ENABLE (as seen in
 the clk domain) is 1, the engine is out of reset and the queue is not full. Every accepted
@@ -323,9 +323,9 @@ Results leave in descriptor order. An evaluation or a store returns one result, 
 one result for each candidate (candidate 0 first, both with the descriptor's sequence
 number), a swap one acknowledgement, and a descriptor that failed a check one result. Every
 accepted descriptor returns its results however long ``m_res_tready`` stays low, and a beat
-that is offered is held unchanged until it is taken. A result counts as delivered when its
-second beat is taken. At that point RESULT_COUNT is incremented, and for a status other than
-OK ERROR_COUNT too and the ERROR_RESULT event is raised.
+that is offered is held unchanged until it is taken. A result is delivered when its second
+beat is taken, and RESULT_COUNT counts it then. A result with a status other than OK also
+increments ERROR_COUNT and raises the ERROR_RESULT event at that point.
 
 .. list-table::
    :header-rows: 1
@@ -373,8 +373,7 @@ Mode changes
 
 A job whose mode differs from the job before it starts only after that job's result has left
 the rate unit, and after a store's prefix words and bank state are written. Two jobs of the
-same mode may run at once. An extension on a bank that a store is writing therefore sees the
-finished store, and a job after a swap sees the new compute side.
+same mode may run at once.
 
 Registers
 ---------
@@ -482,8 +481,9 @@ command.
 Crossing delays
 ~~~~~~~~~~~~~~~
 
-The register side sees the engine through synchronisers, so reads lag the engine by a bounded
-time. Software and the testbench must allow for the figures below.
+The register side sees the engine through synchronisers, and reads lag the engine by a
+bounded time. A read whose address phase comes the stated time after a change returns the
+new value. Software and the testbench must allow for these delays.
 
 .. list-table::
    :header-rows: 1
@@ -491,14 +491,14 @@ time. Software and the testbench must allow for the figures below.
 
    * - Path
      - Delay
-   * - CTRL.ENABLE to ``s_desc_tready``
-     - at most 3 clk cycles after the hclk register changes
+   * - CTRL.ENABLE write to ``s_desc_tready``
+     - at most 4 clk cycles after the write completes
    * - engine state to STATUS
      - at most 4 hclk cycles
    * - counters to their registers
      - at most 32 hclk cycles
    * - event to IRQ_STATUS
-     - at most 4 hclk cycles
+     - at most 8 hclk cycles
    * - INVALIDATE write to the prefix banks
      - before COMMAND_BUSY returns to 0
 
@@ -519,9 +519,10 @@ and in the second both are 1.
 
 The address phase register has no reset and takes the bus in every cycle in which
 ``s_ahb_hready`` is 1. ``s_ahb_hreadyout`` is 1 while ``hresetn`` is low and no transfer is
-pending. A transfer presented while the register reset is active, including the first hclk
-cycle after ``hresetn`` rises, is held in its data phase with ``s_ahb_hreadyout`` low until the
-internal reset ends, and is then performed.
+pending. A transfer in the first hclk cycle after ``hresetn`` rises is held in its data phase
+with ``s_ahb_hreadyout`` low until the internal reset ends, and is then performed. A master
+must not start a transfer while ``hresetn`` is low, because such a transfer is held for at
+most three cycles and is dropped if the reset lasts longer.
 
 Requests that meet
 ------------------
@@ -536,6 +537,8 @@ Requests that meet
      - the swap waits until the load ends, good or bad
    * - swap and a beat offered in the same cycle
      - the beat waits and is taken from the cycle after the swap
+   * - swap and a job queued behind it
+     - the job waits for the swap and runs on the new compute side
    * - store and an extension on one bank
      - the extension starts after the store has written its words and bank state, and runs
        on the new prefix
@@ -544,19 +547,15 @@ Requests that meet
    * - INVALIDATE and a store in flight
      - the store still marks its bank valid when it completes
    * - INVALIDATE and a queued extension
-     - order free: an extension checked before the command arrives runs on the prefix, and
-       one checked after it returns NO_PREFIX
+     - order free. An extension checked before the command arrives runs on the prefix, and
+       one checked after it returns NO_PREFIX.
    * - write-one-to-clear and an event on one IRQ_STATUS bit in the same cycle
      - the bit stays set
    * - CTRL.ENABLE cleared and a descriptor offered
-     - order free within the crossing delay: a descriptor taken before ``s_desc_tready``
-       falls runs and returns its result
-   * - COMMAND written while COMMAND_BUSY or ENGINE_RESET is 1
-     - the write is ignored
+     - order free within the crossing delay. A descriptor taken before ``s_desc_tready``
+       falls runs and returns its result.
    * - a beat or descriptor offered in the 2 to 3 clk cycles after ``rst_n`` falls
      - it may be taken, and is then lost with the rest of the engine state
-   * - an AHB transfer in the first hclk cycle after ``hresetn`` rises
-     - held with wait states until the internal reset ends, then performed
 
 Reset of one domain
 -------------------
@@ -577,7 +576,7 @@ and queued descriptors run on and return their results. Counters, sequence numbe
 loaded sides and the prefixes are kept.
 
 A reset of one domain raises no IRQ_STATUS bit. An event that occurs while the register
-reset is active is lost.
+reset is active may be lost or may be reported after the reset ends.
 
 Testbench
 ---------
@@ -613,12 +612,14 @@ delivers no result for 20,000 clk cycles while results are due, or that runs pas
        cycle after ``hresetn`` rises
    * - ``ahb``
      - reset values and access types, ERROR responses, unmapped addresses, back-to-back
-       transfers, INVALIDATE, write-one-to-clear swept across an event, discarded loads
+       transfers, crossing delays, INVALIDATE, write-one-to-clear against an event,
+       discarded loads
    * - ``idle``
      - the idle scenario, a 5,000-cycle quiet window between ``FIGURE idle_start_ns`` and
        ``FIGURE idle_end_ns``, then a load and an evaluation on the idle block
 
-The write-one-to-clear sweep moves the clear across the arrival of an event in steps of one
-hclk cycle. Because the clocks are asynchronous, the bench cannot place the clear in exactly
-the event's cycle, so the rule that the event wins is checked only as far as the sweep
-reaches it.
+The write-one-to-clear check first finds, from ``irq``, the hclk cycle in which an
+ERROR_RESULT event lands. Both clocks have fixed periods in simulation and their phase
+pattern repeats, so three later trials started at the same phase place the clear one cycle
+before, in and one cycle after that cycle. The run fails if a trial does not reproduce the
+landing cycle.

@@ -1,0 +1,121 @@
+module xbuf #(
+  parameter int PORTS = 2
+) (
+  input  logic                          clk,
+
+  input  logic                          stack_write,
+  input  logic [3:0]                    stack_row,
+  input  logic [7:0]                    stack_mask,
+  input  logic [7:0][23:0]              stack_re,
+  input  logic [7:0][23:0]              stack_im,
+  output logic [7:0]                    stack_taken,
+
+  input  logic [PORTS-1:0]              write_en,
+  input  logic [PORTS-1:0][2:0]         write_column,
+  input  logic [PORTS-1:0][3:0]         write_row,
+  input  logic [PORTS-1:0][23:0]        write_re,
+  input  logic [PORTS-1:0][23:0]        write_im,
+
+  input  logic [PORTS-1:0]              read_en,
+  input  logic [PORTS-1:0][2:0]         read_column,
+  input  logic [PORTS-1:0][3:0]         read_row,
+  input  logic [PORTS-1:0]              read_zero,
+  output logic [PORTS-1:0][23:0]        read_re,
+  output logic [PORTS-1:0][23:0]        read_im,
+
+  input  logic [2:0]                    boundary_column,
+  input  logic [3:0]                    boundary_row,
+  input  logic                          boundary_load,
+  input  logic [23:0]                   boundary_value,
+  output logic [23:0]                   boundary_re,
+  output logic [23:0]                   boundary_im
+);
+
+  // a row's x_j stays live for 2j slots, so column j holds 2j rows rounded up
+  // to a power of two; column 0 also holds the raw rows of an extension
+  function automatic int depth(input int column);
+    if (column == 0) return 4;
+    if (column == 1) return 4;
+    if (column <= 3) return 8;
+    return 16;
+  endfunction
+
+  // the sequencer never sends two units to one column in a cycle, so each
+  // column has a single lane read and write path
+  logic [7:0][23:0] column_re;
+  logic [7:0][23:0] column_im;
+  logic [7:0][23:0] boundary_column_re;
+  logic [7:0][23:0] boundary_column_im;
+
+  for (genvar column = 0; column < 8; column++) begin : g_column
+    localparam int DEPTH = depth(column);
+    localparam int BITS = $clog2(DEPTH);
+
+    logic [23:0] entry_re [DEPTH];
+    logic [23:0] entry_im [DEPTH];
+    logic [3:0]  read_at;
+    logic        write;
+    logic [3:0]  write_at;
+    logic [23:0] write_value_re;
+    logic [23:0] write_value_im;
+
+    always_comb begin
+      read_at = '0;
+      write = 1'b0;
+      write_at = stack_row;
+      write_value_re = stack_re[column];
+      write_value_im = stack_im[column];
+      for (int port = 0; port < PORTS; port++) begin
+        if (read_en[port] && read_column[port] == 3'(column)) begin
+          read_at = read_row[port];
+        end
+        if (write_en[port] && write_column[port] == 3'(column)) begin
+          write = 1'b1;
+          write_at = write_row[port];
+          write_value_re = write_re[port];
+          write_value_im = write_im[port];
+        end
+      end
+    end
+
+    // a lane write goes first and the stacker retries the column
+    assign stack_taken[column] = stack_write && stack_mask[column] && !write;
+
+    always_ff @(posedge clk) begin
+      if (write || stack_taken[column]) begin
+        entry_re[write_at[BITS-1:0]] <= write_value_re;
+        entry_im[write_at[BITS-1:0]] <= write_value_im;
+      end
+    end
+
+    assign column_re[column] = entry_re[read_at[BITS-1:0]];
+    assign column_im[column] = entry_im[read_at[BITS-1:0]];
+    assign boundary_column_re[column] = entry_re[boundary_row[BITS-1:0]];
+    assign boundary_column_im[column] = entry_im[boundary_row[BITS-1:0]];
+  end
+
+  // lane reads
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < PORTS; port++) begin
+      if (read_zero[port]) begin
+        read_re[port] <= '0;
+        read_im[port] <= '0;
+      end else begin
+        read_re[port] <= column_re[read_column[port]];
+        read_im[port] <= column_im[read_column[port]];
+      end
+    end
+  end
+
+  // boundary read, or the noise scale of an identity row
+  always_ff @(posedge clk) begin
+    if (boundary_load) begin
+      boundary_re <= boundary_value;
+      boundary_im <= '0;
+    end else begin
+      boundary_re <= boundary_column_re[boundary_column];
+      boundary_im <= boundary_column_im[boundary_column];
+    end
+  end
+
+endmodule
