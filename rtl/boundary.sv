@@ -19,127 +19,226 @@ module boundary (
   output logic [47:0]        d_value
 );
 
-  // stage valid and operation tags
-  logic [8:1]  valid;
-  logic [3:0]  entry [1:8];
-  logic        first [1:5];
+  // carry-save add, modulo 2^72
+  function automatic logic [143:0] compress(input logic [71:0] a, input logic [71:0] b, input logic [71:0] c);
+    return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  endfunction
 
-  // column state, indexed by {set, column}
-  logic [47:0] d_state [16];
-  logic [27:0] r_state [16];
+  // thirteen rows to two in five levels
+  function automatic logic [143:0] reduce(input logic [71:0] row [13]);
+    logic [71:0] first_level [9];
+    logic [71:0] second_level [6];
+    logic [71:0] third_level [4];
+    logic [71:0] fourth_level [3];
+
+    for (int g = 0; g < 4; g++) begin
+      {first_level[2 * g + 1], first_level[2 * g]} = compress(row[3 * g], row[3 * g + 1], row[3 * g + 2]);
+    end
+    first_level[8] = row[12];
+
+    for (int g = 0; g < 3; g++) begin
+      {second_level[2 * g + 1], second_level[2 * g]} = compress(first_level[3 * g], first_level[3 * g + 1], first_level[3 * g + 2]);
+    end
+
+    for (int g = 0; g < 2; g++) begin
+      {third_level[2 * g + 1], third_level[2 * g]} = compress(second_level[3 * g], second_level[3 * g + 1], second_level[3 * g + 2]);
+    end
+
+    {fourth_level[1], fourth_level[0]} = compress(third_level[0], third_level[1], third_level[2]);
+    fourth_level[2] = third_level[3];
+
+    return compress(fourth_level[0], fourth_level[1], fourth_level[2]);
+  endfunction
+
+  // radix-4 booth product plus addend, as {carry, sum}. each row keeps width
+  // bits with its sign bit inverted, and the constant this adds comes off the
+  // addend. the negation bits are or-ed into the addend row, so the addend and
+  // bit width - 1 must both lie above bit 2 * digits - 2.
+  function automatic logic [143:0] multiply(input logic [71:0] multiplicand, input logic [23:0] multiplier, input logic [71:0] addend, input int width, input int digits);
+    logic [24:0]  extended;
+    logic [2:0]   digit;
+    logic [71:0]  chosen;
+    logic [71:0]  offset;
+    logic [71:0]  row [13];
+
+    extended = {multiplier, 1'b0};
+    offset = '0;
+    for (int j = 0; j < 12; j++) begin
+      if (j < digits) begin
+        offset = offset + (72'(1) << (width - 1 + 2 * j));
+      end
+    end
+    row[12] = addend - offset;
+    for (int j = 0; j < 12; j++) begin
+      if (j < digits) begin
+        digit = extended[2 * j +: 3];
+        case (digit)
+          3'b001, 3'b010: chosen = multiplicand;
+          3'b011:         chosen = multiplicand << 1;
+          3'b100:         chosen = ~(multiplicand << 1);
+          3'b101, 3'b110: chosen = ~multiplicand;
+          default:        chosen = '0;
+        endcase
+        row[j] = ((chosen & ((72'(1) << width) - 1)) ^ (72'(1) << (width - 1))) << (2 * j);
+        row[12][2 * j] = row[12][2 * j] | (digit[2] && digit != 3'b111);
+      end else begin
+        row[j] = '0;
+      end
+    end
+
+    return reduce(row);
+  endfunction
+
+  // square of a signed value as {carry, sum}, from the and-array of ~x for a
+  // negative x, since x^2 = (~x)^2 + 2 (~x) + 1
+  function automatic logic [143:0] square(input logic [23:0] value);
+    logic [22:0] magnitude;
+    logic [71:0] row [13];
+    int          height [48];
+
+    magnitude = value[22:0] ^ {23{value[23]}};
+    for (int r = 0; r < 13; r++) begin
+      row[r] = '0;
+    end
+    for (int c = 0; c < 48; c++) begin
+      height[c] = 0;
+    end
+
+    for (int i = 0; i < 23; i++) begin
+      row[height[2 * i]][2 * i] = magnitude[i];
+      height[2 * i]++;
+      for (int j = i + 1; j < 23; j++) begin
+        row[height[i + j + 1]][i + j + 1] = magnitude[i] & magnitude[j];
+        height[i + j + 1]++;
+      end
+      row[height[i + 1]][i + 1] = value[23] & magnitude[i];
+      height[i + 1]++;
+    end
+    row[height[0]][0] = value[23];
+
+    return reduce(row);
+  endfunction
+
+  // valid and tags
+  logic [9:1] valid;
+  logic [3:0] entry [1:9];
+  logic       first [1:9];
+  logic       identity [2:9];
+  logic signed [23:0] x_re [1:7];
+  logic signed [23:0] x_im [1:7];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       valid <= '0;
     end else begin
-      valid <= {valid[7:1], op_valid};
+      valid <= {valid[8:1], op_valid};
     end
   end
 
+  // D' is exact, so it is zero only for x = 0 and needs no zero detect
   always_ff @(posedge clk) begin
     entry[1] <= {op_set, op_col};
     first[1] <= op_first;
-    for (int stage = 2; stage <= 8; stage++) begin
+    identity[2] <= x_re[1] == '0 && x_im[1] == '0;
+    for (int stage = 2; stage <= 9; stage++) begin
       entry[stage] <= entry[stage - 1];
-    end
-    for (int stage = 2; stage <= 5; stage++) begin
       first[stage] <= first[stage - 1];
+    end
+    for (int stage = 3; stage <= 9; stage++) begin
+      identity[stage] <= identity[stage - 1];
     end
   end
 
-  // stage 1: operand register
-  logic signed [23:0] x_re [1:6];
-  logic signed [23:0] x_im [1:6];
+  // column state, indexed by {set, column}
+  logic [47:0] d_state [16];
+  logic [27:0] r_state [16];
 
+  // operands
   always_ff @(posedge clk) begin
     x_re[1] <= op_x_re;
     x_im[1] <= op_x_im;
-    for (int stage = 2; stage <= 6; stage++) begin
+    for (int stage = 2; stage <= 7; stage++) begin
       x_re[stage] <= x_re[stage - 1];
       x_im[stage] <= x_im[stage - 1];
     end
   end
 
-  // stage 2: partial squares
-  // x is split at bit 12 here and rsqrt at bit 10 in stage 7, because a whole
-  // product does not fit one cycle at the slow corner
-  logic signed [11:0] re_high;
-  logic signed [12:0] re_low;
-  logic signed [11:0] im_high;
-  logic signed [12:0] im_low;
-  logic signed [23:0] re_high_square;
-  logic signed [24:0] re_cross;
-  logic signed [25:0] re_low_square;
-  logic signed [23:0] im_high_square;
-  logic signed [24:0] im_cross;
-  logic signed [25:0] im_low_square;
-  logic               x_zero [2:4];
+  // squares, carry-save
+  logic [143:0] re_square;
+  logic [143:0] im_square;
+  logic [47:0]  square_row [4];
 
-  assign re_high = x_re[1][23:12];
-  assign re_low = {1'b0, x_re[1][11:0]};
-  assign im_high = x_im[1][23:12];
-  assign im_low = {1'b0, x_im[1][11:0]};
+  assign re_square = square(x_re[1]);
+  assign im_square = square(x_im[1]);
 
   always_ff @(posedge clk) begin
-    re_high_square <= re_high * re_high;
-    re_cross <= re_high * re_low;
-    re_low_square <= re_low * re_low;
-    im_high_square <= im_high * im_high;
-    im_cross <= im_high * im_low;
-    im_low_square <= im_low * im_low;
-    x_zero[2] <= x_re[1] == '0 && x_im[1] == '0;
-    x_zero[3] <= x_zero[2];
-    x_zero[4] <= x_zero[3];
+    square_row[0] <= re_square[47:0];
+    square_row[1] <= re_square[119:72];
+    square_row[2] <= im_square[47:0];
+    square_row[3] <= im_square[119:72];
   end
 
-  // stage 3: squared magnitude
-  logic signed [48:0] square_sum;
-  logic [47:0]        magnitude;
+  // squared magnitude
+  logic [143:0] partial_sum;
+  logic [143:0] square_sum;
+  logic [47:0]  magnitude;
 
-  assign square_sum = (49'(re_high_square) <<< 24) + (49'(re_cross) <<< 13) + 49'(re_low_square) + (49'(im_high_square) <<< 24) + (49'(im_cross) <<< 13) + 49'(im_low_square);
+  assign partial_sum = compress(72'(square_row[0]), 72'(square_row[1]), 72'(square_row[2]));
+  assign square_sum = compress(partial_sum[71:0], partial_sum[143:72], 72'(square_row[3]));
 
   always_ff @(posedge clk) begin
-    magnitude <= square_sum[47:0];
+    magnitude <= square_sum[47:0] + square_sum[119:72];
   end
 
-  // stage 4: norm accumulation
+  // norm accumulation
   logic [47:0] d_old;
   logic [48:0] d_sum;
-  logic [47:0] d_limited;
-  logic [47:0] d_new [4:6];
+  logic [47:0] d_new [4:7];
 
   assign d_old = first[3] ? '0 : d_state[entry[3]];
   assign d_sum = d_old + magnitude;
-  assign d_limited = d_sum[48] ? '1 : d_sum[47:0];
 
   always_ff @(posedge clk) begin
-    d_new[4] <= d_limited;
-    d_new[5] <= d_new[4];
-    d_new[6] <= d_new[5];
+    d_new[4] <= d_sum[48] ? '1 : d_sum[47:0];
     if (valid[3]) begin
-      d_state[entry[3]] <= d_limited;
+      d_state[entry[3]] <= d_sum[48] ? '1 : d_sum[47:0];
     end
   end
 
-  // stage 5: normalize and read table
-  logic [47:0] mantissa;
-  logic [5:0]  shift;
+  // normalize by pairs of bits
+  logic [47:0] by_32;
+  logic [47:0] by_16;
+  logic [47:0] by_8;
+  logic [47:0] by_4;
+  logic [47:0] by_2;
+  logic [4:0]  pairs;
+  logic [4:0]  exponent;
   logic [15:0] scaled;
-  logic [18:0] table_base;
-  logic [10:0] table_step;
-  logic [18:0] base;
-  logic [10:0] step;
-  logic [7:0]  fraction;
-  logic [4:0]  exponent [5:8];
-  logic        identity [5:8];
 
-  normalize norm_unit (
-    .value    (d_new[4]),
-    .mantissa (mantissa),
-    .shift    (shift)
-  );
+  assign pairs[4] = d_new[4][47:16] == '0;
+  assign by_32 = pairs[4] ? d_new[4] << 32 : d_new[4];
+  assign pairs[3] = by_32[47:32] == '0;
+  assign by_16 = pairs[3] ? by_32 << 16 : by_32;
+  assign pairs[2] = by_16[47:40] == '0;
+  assign by_8 = pairs[2] ? by_16 << 8 : by_16;
+  assign pairs[1] = by_8[47:44] == '0;
+  assign by_4 = pairs[1] ? by_8 << 4 : by_8;
+  assign pairs[0] = by_4[47:46] == '0;
+  assign by_2 = pairs[0] ? by_4 << 2 : by_4;
 
-  assign scaled = shift[0] ? {1'b0, mantissa[47:33]} : mantissa[47:32];
+  always_ff @(posedge clk) begin
+    exponent <= pairs;
+    scaled <= by_2[47:32];
+    d_new[5] <= d_new[4];
+  end
+
+  // table read
+  logic [18:0]        table_base;
+  logic [10:0]        table_step;
+  logic [18:0]        base;
+  logic [10:0]        step;
+  logic [7:0]         fraction;
+  logic [4:0]         exponent_6;
 
   rsqrt_rom rsqrt_table (
     .index (scaled[15:8]),
@@ -147,109 +246,116 @@ module boundary (
     .step  (table_step)
   );
 
-  // a zero norm has no reciprocal, so it gives the identity code like x = 0
   always_ff @(posedge clk) begin
     base <= table_base;
     step <= table_step;
     fraction <= scaled[7:0];
-    exponent[5] <= shift[5:1];
-    identity[5] <= x_zero[4] || d_new[4] == '0;
-    for (int stage = 6; stage <= 8; stage++) begin
-      exponent[stage] <= exponent[stage - 1];
-      identity[stage] <= identity[stage - 1];
-    end
+    exponent_6 <= exponent;
+    d_new[6] <= d_new[5];
   end
 
-  // stage 6: interpolate, read old r
-  logic [26:0] interpolated;
-  logic [18:0] rsqrt;
-  logic [27:0] r_old [6:8];
+  // interpolation, y = base - ((step * fraction + 128) >> 8)
+  logic [143:0] correction;
+  logic [143:0] interpolated;
+  logic [26:0]  y_row [2];
+  logic [4:0]   exponent_7;
 
-  // base - ((step * fraction + 128) >> 8) taken as one subtraction, to avoid a
-  // second carry chain after the product
-  assign interpolated = {base, 8'd127} - step * fraction;
+  assign correction = multiply(72'(step), 24'(fraction), '0, 13, 5);
+  assign interpolated = compress(~correction[71:0], ~correction[143:72], 72'({base, 8'd129}));
 
   always_ff @(posedge clk) begin
-    rsqrt <= interpolated[26:8];
-    r_old[6] <= first[5] ? '0 : r_state[entry[5]];
-    r_old[7] <= r_old[6];
-    r_old[8] <= r_old[7];
+    y_row[0] <= interpolated[26:0];
+    y_row[1] <= interpolated[98:72];
+    exponent_7 <= exponent_6;
+    d_new[7] <= d_new[6];
   end
 
-  // stage 7: partial products
-  logic signed [9:0]  rsqrt_high;
-  logic signed [10:0] rsqrt_low;
-  logic [36:0]        cosine_high;
-  logic [37:0]        cosine_low;
-  logic signed [33:0] sine_re_high;
-  logic signed [34:0] sine_re_low;
-  logic signed [33:0] sine_im_high;
-  logic signed [34:0] sine_im_low;
-  logic [56:0]        r_high;
-  logic [57:0]        r_low;
+  // alignment and old r
+  // x, D' and r are shifted left by k here so that every rounding point below
+  // is fixed. D' >= x^2 keeps |x << k| below 2^24 and D' << k below 2^48. an r
+  // that overflows 28 bits after the shift can only give c = 4095.
+  logic [26:0]        y_full;
+  logic [18:0]        rsqrt;
+  logic [27:0]        r_old;
+  logic [50:0]        r_wide;
+  logic [27:0]        r_aligned;
+  logic               r_large;
+  logic signed [24:0] x_re_aligned;
+  logic signed [24:0] x_im_aligned;
+  logic [47:0]        d_aligned;
 
-  assign rsqrt_high = {1'b0, rsqrt[18:10]};
-  assign rsqrt_low = {1'b0, rsqrt[9:0]};
+  assign y_full = y_row[0] + y_row[1];
+  assign r_old = first[7] ? '0 : r_state[entry[7]];
+  assign r_wide = 51'(r_old) << exponent_7;
 
   always_ff @(posedge clk) begin
-    cosine_high <= r_old[6] * rsqrt[18:10];
-    cosine_low <= r_old[6] * rsqrt[9:0];
-    sine_re_high <= x_re[6] * rsqrt_high;
-    sine_re_low <= x_re[6] * rsqrt_low;
-    sine_im_high <= x_im[6] * rsqrt_high;
-    sine_im_low <= x_im[6] * rsqrt_low;
-    r_high <= d_new[6] * rsqrt[18:10];
-    r_low <= d_new[6] * rsqrt[9:0];
+    rsqrt <= y_full[26:8];
+    r_aligned <= r_wide[27:0];
+    r_large <= r_wide[50:28] != '0;
+    x_re_aligned <= 25'(x_re[7]) <<< exponent_7;
+    x_im_aligned <= 25'(x_im[7]) <<< exponent_7;
+    d_aligned <= d_new[7] << exponent_7;
   end
 
-  // stage 8: products
-  logic [46:0]        cosine_product;
-  logic signed [43:0] sine_re_product;
-  logic signed [43:0] sine_im_product;
-  logic [66:0]        r_product;
+  // products and rounding, carry-save
+  logic [143:0] cosine_product;
+  logic [143:0] sine_re_product;
+  logic [143:0] sine_im_product;
+  logic [143:0] r_product;
+  logic [46:0]  cosine_row [2];
+  logic [43:0]  sine_re_row [2];
+  logic [43:0]  sine_im_row [2];
+  logic [66:0]  r_row [2];
+  logic         r_large_9;
+
+  assign cosine_product = multiply(72'(r_aligned), 24'(rsqrt), 72'(1) << 32, 30, 10);
+  assign sine_re_product = multiply(72'(x_re_aligned), 24'(rsqrt), 72'(1) << 30, 26, 10);
+  assign sine_im_product = multiply(72'(x_im_aligned), 24'(rsqrt), 72'(1) << 30, 26, 10);
+  assign r_product = multiply(72'(d_aligned), 24'(rsqrt), 72'(1) << 36, 50, 10);
 
   always_ff @(posedge clk) begin
-    cosine_product <= (47'(cosine_high) << 10) + 47'(cosine_low);
-    sine_re_product <= (44'(sine_re_high) <<< 10) + 44'(sine_re_low);
-    sine_im_product <= (44'(sine_im_high) <<< 10) + 44'(sine_im_low);
-    r_product <= (67'(r_high) << 10) + 67'(r_low);
+    cosine_row[0] <= cosine_product[46:0];
+    cosine_row[1] <= cosine_product[118:72];
+    sine_re_row[0] <= sine_re_product[43:0];
+    sine_re_row[1] <= sine_re_product[115:72];
+    sine_im_row[0] <= sine_im_product[43:0];
+    sine_im_row[1] <= sine_im_product[115:72];
+    r_row[0] <= r_product[66:0];
+    r_row[1] <= r_product[138:72];
+    r_large_9 <= r_large;
   end
 
-  // stage 9: scale, round and limit
-  logic [77:0]        cosine_scaled;
-  logic signed [74:0] sine_re_scaled;
-  logic signed [74:0] sine_im_scaled;
-  logic [97:0]        r_scaled;
-  logic [44:0]        cosine_rounded;
-  logic signed [43:0] sine_re_rounded;
-  logic signed [43:0] sine_im_rounded;
-  logic [60:0]        r_rounded;
+  // sums and limits
+  logic [46:0]        cosine_sum;
+  logic signed [43:0] sine_re_sum;
+  logic signed [43:0] sine_im_sum;
+  logic [66:0]        r_sum;
+  logic signed [12:0] sine_re_raw;
+  logic signed [12:0] sine_im_raw;
   logic [11:0]        cosine;
   logic [10:0]        sine_re;
   logic [10:0]        sine_im;
   logic [27:0]        r_new;
 
-  assign cosine_scaled = 78'(cosine_product) << exponent[8];
-  assign sine_re_scaled = 75'(sine_re_product) <<< exponent[8];
-  assign sine_im_scaled = 75'(sine_im_product) <<< exponent[8];
-  assign r_scaled = 98'(r_product) << exponent[8];
+  assign cosine_sum = cosine_row[0] + cosine_row[1];
+  assign sine_re_sum = sine_re_row[0] + sine_re_row[1];
+  assign sine_im_sum = sine_im_row[0] + sine_im_row[1];
+  assign r_sum = r_row[0] + r_row[1];
 
-  assign cosine_rounded = 45'((cosine_scaled + (78'd1 << 32)) >> 33);
-  assign sine_re_rounded = 44'((sine_re_scaled + (75'sd1 <<< 30)) >>> 31);
-  assign sine_im_rounded = 44'((sine_im_scaled + (75'sd1 <<< 30)) >>> 31);
-  assign r_rounded = 61'((r_scaled + (98'd1 << 36)) >> 37);
+  assign cosine = r_large_9 || cosine_sum[46:45] != '0 ? 12'd4095 : cosine_sum[44:33];
+  assign sine_re_raw = sine_re_sum[43:31];
+  assign sine_im_raw = sine_im_sum[43:31];
+  assign sine_re = sine_re_raw > 13'sd1023 ? 11'sd1023 : sine_re_raw < -13'sd1023 ? -11'sd1023 : sine_re_raw[10:0];
+  assign sine_im = sine_im_raw > 13'sd1023 ? 11'sd1023 : sine_im_raw < -13'sd1023 ? -11'sd1023 : sine_im_raw[10:0];
+  assign r_new = r_sum[66:65] != '0 ? '1 : r_sum[64:37];
 
-  assign cosine = cosine_rounded > 45'd4095 ? 12'd4095 : cosine_rounded[11:0];
-  assign sine_re = sine_re_rounded > 44'sd1023 ? 11'sd1023 : sine_re_rounded < -44'sd1023 ? -11'sd1023 : sine_re_rounded[10:0];
-  assign sine_im = sine_im_rounded > 44'sd1023 ? 11'sd1023 : sine_im_rounded < -44'sd1023 ? -11'sd1023 : sine_im_rounded[10:0];
-  assign r_new = r_rounded > 61'd268435455 ? '1 : r_rounded[27:0];
-
+  // an identity op keeps r, except on the first row of a job, which clears it
   always_ff @(posedge clk) begin
-    rot_col <= entry[8][2:0];
-    rot_set <= entry[8][3];
-    rot_word <= identity[8] ? '0 : {sine_im, sine_re, cosine};
-    if (valid[8]) begin
-      r_state[entry[8]] <= identity[8] ? r_old[8] : r_new;
+    rot_col <= entry[9][2:0];
+    rot_set <= entry[9][3];
+    rot_word <= identity[9] ? '0 : {sine_im, sine_re, cosine};
+    if (valid[9] && (!identity[9] || first[9])) begin
+      r_state[entry[9]] <= identity[9] ? '0 : r_new;
     end
   end
 
@@ -257,7 +363,7 @@ module boundary (
     if (rst) begin
       rot_valid <= 1'b0;
     end else begin
-      rot_valid <= valid[8];
+      rot_valid <= valid[9];
     end
   end
 

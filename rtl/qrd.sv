@@ -222,7 +222,9 @@ module qrd
   logic                    d_set;
   logic [D_WIDTH-1:0]      d_value;
 
-  logic [UNITS-1:0][4:0]   cell_read_addr;
+  logic [UNITS-1:0]        cell_read_en;
+  logic [UNITS-1:0][2:0]   cell_read_column;
+  logic [UNITS-1:0][2:0]   cell_read_row;
   logic [UNITS-1:0]        cell_read_zero;
   logic [UNITS-1:0][23:0]  cell_read_re;
   logic [UNITS-1:0][23:0]  cell_read_im;
@@ -236,7 +238,8 @@ module qrd
   logic [UNITS-1:0]        lane_phase;
   logic [UNITS-1:0][33:0]  lane_rot;
   logic [UNITS-1:0]        cell_write_en;
-  logic [UNITS-1:0][4:0]   cell_write_addr;
+  logic [UNITS-1:0][2:0]   cell_write_column;
+  logic [UNITS-1:0][2:0]   cell_write_row;
   logic [UNITS-1:0][23:0]  cell_write_re;
   logic [UNITS-1:0][23:0]  cell_write_im;
   logic [UNITS-1:0]        x_write_en;
@@ -303,7 +306,9 @@ module qrd
     .d_col             (d_col),
     .d_set             (d_set),
     .d_value           (d_value),
-    .cell_read_addr    (cell_read_addr),
+    .cell_read_en      (cell_read_en),
+    .cell_read_column  (cell_read_column),
+    .cell_read_row     (cell_read_row),
     .cell_read_zero    (cell_read_zero),
     .x_read_en         (x_read_en),
     .x_read_column     (x_read_column),
@@ -313,7 +318,8 @@ module qrd
     .lane_phase        (lane_phase),
     .lane_rot          (lane_rot),
     .cell_write_en     (cell_write_en),
-    .cell_write_addr   (cell_write_addr),
+    .cell_write_column (cell_write_column),
+    .cell_write_row    (cell_write_row),
     .x_write_en        (x_write_en),
     .x_write_column    (x_write_column),
     .x_write_row       (x_write_row),
@@ -393,15 +399,18 @@ module qrd
   cell_file #(
     .PORTS (UNITS)
   ) u_cell_file (
-    .clk        (array_clk),
-    .read_addr  (cell_read_addr),
-    .read_zero  (cell_read_zero),
-    .read_re    (cell_read_re),
-    .read_im    (cell_read_im),
-    .write_en   (cell_write_en),
-    .write_addr (cell_write_addr),
-    .write_re   (cell_write_re),
-    .write_im   (cell_write_im)
+    .clk          (array_clk),
+    .read_en      (cell_read_en),
+    .read_column  (cell_read_column),
+    .read_row     (cell_read_row),
+    .read_zero    (cell_read_zero),
+    .read_re      (cell_read_re),
+    .read_im      (cell_read_im),
+    .write_en     (cell_write_en),
+    .write_column (cell_write_column),
+    .write_row    (cell_write_row),
+    .write_re     (cell_write_re),
+    .write_im     (cell_write_im)
   );
 
   xbuf #(

@@ -1,7 +1,7 @@
 package qrd_pkg;
 
   // unit latencies
-  localparam int BOUNDARY_LATENCY = 9;
+  localparam int BOUNDARY_LATENCY = 10;
   localparam int LANE_LATENCY = 4;
 
   // norm accumulator width

@@ -50,7 +50,9 @@ module sequencer
   input  logic [D_WIDTH-1:0]           d_value,
 
   // lanes, cell file and x buffer
-  output logic [UNITS-1:0][4:0]        cell_read_addr,
+  output logic [UNITS-1:0]             cell_read_en,
+  output logic [UNITS-1:0][2:0]        cell_read_column,
+  output logic [UNITS-1:0][2:0]        cell_read_row,
   output logic [UNITS-1:0]             cell_read_zero,
   output logic [UNITS-1:0]             x_read_en,
   output logic [UNITS-1:0][2:0]        x_read_column,
@@ -60,7 +62,8 @@ module sequencer
   output logic [UNITS-1:0]             lane_phase,
   output logic [UNITS-1:0][33:0]       lane_rot,
   output logic [UNITS-1:0]             cell_write_en,
-  output logic [UNITS-1:0][4:0]        cell_write_addr,
+  output logic [UNITS-1:0][2:0]        cell_write_column,
+  output logic [UNITS-1:0][2:0]        cell_write_row,
   output logic [UNITS-1:0]             x_write_en,
   output logic [UNITS-1:0][2:0]        x_write_column,
   output logic [UNITS-1:0][3:0]        x_write_row,
@@ -100,7 +103,6 @@ module sequencer
   // that cycle
   localparam int CELL_WAIT = LL + 1 + SINGLE;
   localparam int X_LANE_WAIT = LL + 1 + SINGLE;
-  localparam int X_BOUNDARY_WAIT = LL + 2 + SINGLE;
   localparam int ROT_WAIT = BL;
   localparam int COLUMN_WAIT = 6;
   localparam int D_WAIT = BL + 1;
@@ -155,8 +157,8 @@ module sequencer
     return slot - start + 8'd1;
   endfunction
 
-  function automatic logic signed [9:0] row_at(input logic [7:0] t, input logic [3:0] col2);
-    return $signed({{2{t[7]}}, t}) - $signed({5'b0, col2, 1'b0});
+  function automatic logic signed [9:0] row_at(input logic [7:0] t, input logic [3:0] col);
+    return $signed({{2{t[7]}}, t}) - $signed({5'b0, col, 1'b0});
   endfunction
 
   // step of row m at a column, for a group of width users
@@ -202,6 +204,22 @@ module sequencer
       default: base = 5'd27;
     endcase
     return base + {2'b0, j} - {2'b0, i} - 5'd1;
+  endfunction
+
+  // cells of an extension: candidate 0 in columns 7, 6 and 1 and candidate 1
+  // in columns 5 to 2, so that the two units never share a column
+  function automatic logic [5:0] extension_cell(input logic job, input logic candidate, input logic [2:0] col);
+    logic [3:0] n;
+    n = (job ? 4'd7 : 4'd0) + {1'b0, col};
+    if (!candidate) begin
+      if (n < 4'd7) return {n[2:0], 3'd7};
+      if (n < 4'd13) return {3'(n - 4'd7), 3'd6};
+      return {3'd0, 3'd1};
+    end
+    if (n < 4'd5) return {n[2:0], 3'd5};
+    if (n < 4'd9) return {3'(n - 4'd5), 3'd4};
+    if (n < 4'd12) return {3'(n - 4'd9), 3'd3};
+    return {3'(n - 4'd12), 3'd2};
   endfunction
 
   function automatic logic slot_before(input logic [7:0] a, input logic [7:0] b);
@@ -278,11 +296,19 @@ module sequencer
   // countdowns
   logic [27:0][2:0] cell_wait;
   logic [3:0][3:0]  x_lane_wait;
-  logic [3:0][3:0]  x_boundary_wait;
+
+  // x values written for the boundary, by slot and by column (by job and
+  // candidate in an extension), set at the lane write and cleared by the op
+  logic [3:0][7:0]  x_marked;
   logic [1:0][7:0][3:0] column_wait;
   logic [1:0][6:0][3:0] rot_wait;
   logic [1:0][6:0]  rot_held;
   logic [1:0][4:0]  d_wait;
+
+  // the same, as registered ready bits for the issue logic
+  logic [27:0]      cell_ready;
+  logic [3:0]       x_lane_ready;
+  logic [1:0][6:0]  rot_ready;
 
   // lane step queue
   typedef struct packed {
@@ -298,10 +324,14 @@ module sequencer
     logic       x_stack;
     logic [3:0] x_row;
     logic [7:0] word;
+    logic [2:0] cells;
+    logic [4:0] cell_base;
   } step_t;
 
   step_t [2:0] queue;
   logic  [2:0] cursor;
+  logic  [4:0] cursor_cell;
+  logic  [3:0] head_remaining;
   logic  [13:0] lane_mask;
   logic  queue_prev;
 
@@ -322,6 +352,7 @@ module sequencer
     logic       rot;
     logic [2:0] x_column;
     logic [3:0] x_row;
+    logic [2:0] x_index;
   } op_t;
 
   op_t current_op;
@@ -329,10 +360,13 @@ module sequencer
   // lane pipeline: issue, bank read, operand read, lane
   logic [UNITS-1:0]       fetch_valid;
   logic [UNITS-1:0]       fetch_phase;
-  logic [UNITS-1:0][4:0]  fetch_cell;
+  logic [UNITS-1:0][5:0]  fetch_cell;
   logic [UNITS-1:0][2:0]  fetch_x_column;
   logic [UNITS-1:0][2:0]  fetch_x_source;
   logic [UNITS-1:0][3:0]  fetch_x_row;
+  logic [UNITS-1:0]       fetch_mark;
+  logic [UNITS-1:0][2:0]  fetch_mark_index;
+  logic [UNITS-1:0][1:0]  fetch_mark_slot;
   logic [UNITS-1:0]       fetch_r_zero;
   logic [UNITS-1:0]       fetch_x_zero;
   logic [UNITS-1:0][3:0]  fetch_rot_index;
@@ -343,10 +377,13 @@ module sequencer
 
   logic [UNITS-1:0]       read_valid;
   logic [UNITS-1:0]       read_phase;
-  logic [UNITS-1:0][4:0]  read_cell;
+  logic [UNITS-1:0][5:0]  read_cell;
   logic [UNITS-1:0][2:0]  read_x_column;
   logic [UNITS-1:0][2:0]  read_x_source;
   logic [UNITS-1:0][3:0]  read_x_row;
+  logic [UNITS-1:0]       read_mark;
+  logic [UNITS-1:0][2:0]  read_mark_index;
+  logic [UNITS-1:0][1:0]  read_mark_slot;
   logic [UNITS-1:0]       read_r_zero;
   logic [UNITS-1:0]       read_x_zero;
   logic [UNITS-1:0][3:0]  read_rot_index;
@@ -355,9 +392,12 @@ module sequencer
 
   logic [LL:0][UNITS-1:0]      write_valid;
   logic [LL:0][UNITS-1:0]      write_phase;
-  logic [LL:0][UNITS-1:0][4:0] write_cell;
+  logic [LL:0][UNITS-1:0][5:0] write_cell;
   logic [LL:0][UNITS-1:0][2:0] write_x_column;
   logic [LL:0][UNITS-1:0][3:0] write_x_row;
+  logic [LL:0][UNITS-1:0]      write_mark;
+  logic [LL:0][UNITS-1:0][2:0] write_mark_index;
+  logic [LL:0][UNITS-1:0][1:0] write_mark_slot;
 
   // lane issue
   logic                 extend_mode;
@@ -366,6 +406,7 @@ module sequencer
   logic [UNITS-1:0]     issue_entry;
   logic [UNITS-1:0][2:0] issue_j;
   logic [UNITS-1:0][4:0] issue_cell;
+  logic [UNITS-1:0][5:0] issue_place;
   logic                 port_block;
 
   // registered mode: an extension never shares the array with another mode,
@@ -378,19 +419,13 @@ module sequencer
     end
   end
 
-  logic [3:0] head_width;
-  logic [3:0] next_width;
-  logic [3:0] head_remaining;
   logic [3:0] next_cells;
 
-  assign head_width = job_width[queue[0].job];
-  assign next_width = job_width[queue[1].job];
-  assign head_remaining = head_width - {1'b0, cursor};
-  assign next_cells = next_width - {1'b0, queue[1].col} - 4'd1;
+  assign next_cells = {1'b0, queue[1].cells};
 
-  function automatic logic x_ready(input step_t item, input logic [3:0][3:0] wait_count);
+  function automatic logic x_ready(input step_t item, input logic [3:0] ready);
     if (!item.x_lane) return 1'b1;
-    return wait_count[item.slot - 2'd2] == '0;
+    return ready[item.slot - 2'd2];
   endfunction
 
   always_comb begin
@@ -398,6 +433,7 @@ module sequencer
     logic ready;
     logic [3:0] spill;
     logic [4:0] cell_id;
+    logic [5:0] place;
     logic [2:0] j;
     logic valid;
     step_t head;
@@ -406,13 +442,15 @@ module sequencer
     issue_entry = '0;
     issue_j = '0;
     issue_cell = '0;
+    issue_place = '0;
+    place = '0;
     blocked = 1'b0;
     head = queue[0];
     ready = head.valid && !port_block && unit_free[0];
     if (job_count[head.job] == 4'd2) begin
       ready = ready && unit_free[UNITS > 1 ? 1 : 0];
     end
-    if (!x_ready(head, x_lane_wait)) begin
+    if (!x_ready(head, x_lane_ready)) begin
       ready = 1'b0;
     end
     if (head.x_stack && stacked[head.job] < head.m) begin
@@ -420,8 +458,9 @@ module sequencer
     end
     for (int k = 0; k < UNITS; k++) begin
       if (extend_mode) begin
-        cell_id = (head.job ? 5'd14 : 5'd0) + 5'(k * 7) + {2'b0, head.col};
-        if (k < 2 && 4'(k) < job_count[head.job] && cell_wait[cell_id] != '0) begin
+        place = extension_cell(head.job, k[0], head.col);
+        cell_id = cell_index(place[5:3], place[2:0]);
+        if (k < 2 && 4'(k) < job_count[head.job] && !cell_ready[cell_id]) begin
           ready = 1'b0;
         end
       end
@@ -431,20 +470,21 @@ module sequencer
       if (4'(k) < head_remaining) begin
         item = queue[0];
         j = cursor + 3'(k);
+        cell_id = cursor_cell + 5'(k);
         valid = queue[0].valid;
       end else begin
         item = queue[1];
         j = queue[1].col + 3'd1 + spill[2:0];
+        cell_id = queue[1].cell_base + {2'b0, spill[2:0]};
         valid = queue[1].valid && spill < next_cells;
       end
-      cell_id = cell_index(item.col, j);
-      if (!valid || !unit_free[k] || cell_wait[cell_id] != '0) begin
+      if (!valid || !unit_free[k] || !cell_ready[cell_id]) begin
         blocked = 1'b1;
       end
-      if (!rot_held[item.slot[0]][item.col] || rot_wait[item.slot[0]][item.col] != '0) begin
+      if (!rot_ready[item.slot[0]][item.col]) begin
         blocked = 1'b1;
       end
-      if (!x_ready(item, x_lane_wait)) begin
+      if (!x_ready(item, x_lane_ready)) begin
         blocked = 1'b1;
       end
       for (int other = 0; other < k; other++) begin
@@ -458,12 +498,15 @@ module sequencer
       if (extend_mode) begin
         issue_entry[k] = 1'b0;
         issue_j[k] = head.col;
-        issue_cell[k] = (head.job ? 5'd14 : 5'd0) + 5'(k * 7) + {2'b0, head.col};
+        place = extension_cell(head.job, k[0], head.col);
+        issue_cell[k] = cell_index(place[5:3], place[2:0]);
+        issue_place[k] = place;
         issue[k] = ready && k < 2 && 4'(k) < job_count[head.job];
       end else begin
         issue_entry[k] = 4'(k) >= head_remaining;
         issue_j[k] = j;
         issue_cell[k] = cell_id;
+        issue_place[k] = {item.col, j};
         issue[k] = !blocked;
       end
     end
@@ -507,7 +550,8 @@ module sequencer
     return pick;
   endfunction
 
-  function automatic step_t make_step(input logic [4:0] pick, input logic [7:0] slot, input logic [7:0] start);
+  function automatic step_t make_step(input logic [4:0] pick, input logic [7:0] slot, input logic [7:0] start,
+                                      input logic [3:0] width);
     step_t item;
     logic [2:0] col;
     logic signed [9:0] m;
@@ -527,6 +571,8 @@ module sequencer
     item.x_lane = !item.x_zero && !item.x_stack;
     item.x_row = row_slot[3:0];
     item.word = word_address(m[5:0], col);
+    item.cells = 3'(width - {1'b0, col} - 4'd1);
+    item.cell_base = cell_index(col, col + 3'd1);
     return item;
   endfunction
 
@@ -541,7 +587,9 @@ module sequencer
   assign lane_pick_next = pick_step(lane_next_mask, extend_mode);
   assign lane_pick = lane_advance ? lane_pick_next[3:0] : lane_pick_here[3:0];
   assign lane_pick_valid = lane_advance ? lane_pick_next[4] : lane_pick_here[4];
-  assign lane_new = lane_advance ? make_step(lane_pick_next, lane_slot + 8'd1, job_start[lane_pick_next[0]]) : make_step(lane_pick_here, lane_slot, job_start[lane_pick_here[0]]);
+  assign lane_new = lane_advance
+    ? make_step(lane_pick_next, lane_slot + 8'd1, job_start[lane_pick_next[0]], job_width[lane_pick_next[0]])
+    : make_step(lane_pick_here, lane_slot, job_start[lane_pick_here[0]], job_width[lane_pick_here[0]]);
 
   // lane stream slot advance
 
@@ -549,6 +597,8 @@ module sequencer
     if (rst) begin
       queue <= '0;
       cursor <= '0;
+      cursor_cell <= '0;
+      head_remaining <= '0;
       lane_mask <= '0;
       lane_next_ok <= 1'b0;
       lane_next_mask <= '0;
@@ -556,31 +606,38 @@ module sequencer
     end else begin
       step_t [3:0] shifted;
       logic [2:0] new_cursor;
+      logic [4:0] new_cursor_cell;
+      logic [3:0] new_remaining;
+      logic [3:0] spill;
       logic [13:0] mask_after;
       lane_next_mask <= lane_next_comb;
       lane_next_ok <= !job_started;
 
       // retire finished steps
+      spill = issued - head_remaining;
       if (second_finished) begin
         shifted[0] = queue[2];
         shifted[1] = '0;
         shifted[2] = '0;
         new_cursor = queue[2].col + 3'd1;
+        new_cursor_cell = queue[2].cell_base;
+        new_remaining = {1'b0, queue[2].cells};
       end else if (first_finished) begin
         shifted[0] = queue[1];
         shifted[1] = queue[2];
         shifted[2] = '0;
-        new_cursor = queue[1].col + 3'd1 + 3'(issued - head_remaining);
+        new_cursor = queue[1].col + 3'd1 + spill[2:0];
+        new_cursor_cell = queue[1].cell_base + {2'b0, spill[2:0]};
+        new_remaining = {1'b0, queue[1].cells} - spill;
       end else begin
         shifted[0] = queue[0];
         shifted[1] = queue[1];
         shifted[2] = queue[2];
         new_cursor = cursor + 3'(issued);
+        new_cursor_cell = cursor_cell + 5'(issued);
+        new_remaining = head_remaining - issued;
       end
       shifted[3] = '0;
-      if (!shifted[0].valid) begin
-        new_cursor = 3'd0;
-      end
 
       // next slot
       mask_after = lane_advance ? lane_next_mask : lane_mask;
@@ -598,6 +655,8 @@ module sequencer
         if (!shifted[0].valid) begin
           shifted[0] = lane_new;
           new_cursor = lane_new.col + 3'd1;
+          new_cursor_cell = lane_new.cell_base;
+          new_remaining = {1'b0, lane_new.cells};
         end else if (!shifted[1].valid) begin
           shifted[1] = lane_new;
         end else begin
@@ -608,6 +667,8 @@ module sequencer
       lane_mask <= mask_after;
       queue <= shifted[2:0];
       cursor <= new_cursor;
+      cursor_cell <= new_cursor_cell;
+      head_remaining <= new_remaining;
     end
   end
 
@@ -620,12 +681,10 @@ module sequencer
   assign op_load = !current_op.valid || op_issue;
 
   // boundary issue check
-  logic lane_caught_up;
-  assign lane_caught_up = !(op_slot == lane_slot + 8'd1 && queue_prev);
 
   always_comb begin
     op_issue = current_op.valid;
-    if (current_op.lane && (!lane_caught_up || x_boundary_wait[op_slot[1:0] - 2'd2] != '0)) begin
+    if (current_op.lane && !x_marked[op_slot[1:0] - 2'd2][current_op.x_index]) begin
       op_issue = 1'b0;
     end
     if (current_op.from_stack && stacked[current_op.job] < current_op.m) begin
@@ -679,6 +738,7 @@ module sequencer
       op.from_stack = 1'b0;
       op.rot = 1'b0;
       op.x_column = 3'd7 - {1'b0, pick[0], 1'b0} - field;
+      op.x_index = {1'b0, pick[0], field[0]};
     end else begin
       sigma_row = m > 10'sd32 && m - 10'sd32 == $signed({7'b0, field}) + 10'sd1;
       stack_row = field == 3'd0 && m <= 10'sd32;
@@ -688,6 +748,7 @@ module sequencer
       op.lane = !sigma_row && !stack_row;
       op.rot = {1'b0, field} + 4'd1 < width;
       op.x_column = field;
+      op.x_index = field;
     end
     return op;
   endfunction
@@ -739,6 +800,7 @@ module sequencer
       current_op.from_stack <= op_new.from_stack;
       current_op.rot <= op_new.rot;
       current_op.x_column <= op_new.x_column;
+      current_op.x_index <= op_new.x_index;
       current_op.x_row <= op_new.x_row;
     end
   end
@@ -822,31 +884,81 @@ module sequencer
 
   assign store_write = rot_valid && tag_store[BL];
 
-  // countdown registers
+  // countdown registers, with their ready bits formed from the next values
+  logic [27:0][2:0]     cell_wait_next;
+  logic [3:0][3:0]      x_lane_wait_next;
+  logic [1:0][6:0][3:0] rot_wait_next;
+  logic [1:0][6:0]      rot_held_next;
+
+  always_comb begin
+    step_t item;
+    for (int c = 0; c < 28; c++) begin
+      cell_wait_next[c] = cell_wait[c] != '0 ? cell_wait[c] - 3'd1 : '0;
+    end
+    for (int slot = 0; slot < 4; slot++) begin
+      x_lane_wait_next[slot] = x_lane_wait[slot] != '0 ? x_lane_wait[slot] - 4'd1 : '0;
+    end
+    for (int q = 0; q < 2; q++) begin
+      for (int col = 0; col < 7; col++) begin
+        rot_wait_next[q][col] = rot_wait[q][col] != '0 ? rot_wait[q][col] - 4'd1 : '0;
+      end
+    end
+    rot_held_next = rot_held;
+
+    if (op_issue && current_op.rot) begin
+      rot_held_next[op_slot[0]][current_op.col] = 1'b1;
+      rot_wait_next[op_slot[0]][current_op.col] = 4'(ROT_WAIT);
+    end
+
+    for (int k = 0; k < UNITS; k++) begin
+      item = issue_entry[k] ? queue[1] : queue[0];
+      if (issue[k]) begin
+        cell_wait_next[issue_cell[k]] = 3'(CELL_WAIT);
+        x_lane_wait_next[item.slot] = 4'(X_LANE_WAIT);
+      end
+    end
+
+    // rotation released by the last cell of its step
+    if (!extend_mode && first_finished) begin
+      rot_held_next[queue[0].slot[0]][queue[0].col] = 1'b0;
+    end
+    if (!extend_mode && second_finished) begin
+      rot_held_next[queue[1].slot[0]][queue[1].col] = 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       cell_wait <= '0;
       x_lane_wait <= '0;
-      x_boundary_wait <= '0;
+      x_marked <= '0;
       column_wait <= '0;
       rot_wait <= '0;
       rot_held <= '0;
       d_wait <= '0;
+      cell_ready <= '1;
+      x_lane_ready <= '1;
+      rot_ready <= '0;
     end else begin
+      cell_wait <= cell_wait_next;
+      x_lane_wait <= x_lane_wait_next;
+      rot_wait <= rot_wait_next;
+      rot_held <= rot_held_next;
       for (int c = 0; c < 28; c++) begin
-        if (cell_wait[c] != '0) cell_wait[c] <= cell_wait[c] - 3'd1;
+        cell_ready[c] <= cell_wait_next[c] == '0;
       end
-      for (int s = 0; s < 4; s++) begin
-        if (x_lane_wait[s] != '0) x_lane_wait[s] <= x_lane_wait[s] - 4'd1;
-        if (x_boundary_wait[s] != '0) x_boundary_wait[s] <= x_boundary_wait[s] - 4'd1;
+      for (int slot = 0; slot < 4; slot++) begin
+        x_lane_ready[slot] <= x_lane_wait_next[slot] == '0;
       end
+      for (int q = 0; q < 2; q++) begin
+        for (int col = 0; col < 7; col++) begin
+          rot_ready[q][col] <= rot_held_next[q][col] && rot_wait_next[q][col] == '0;
+        end
+      end
+
       for (int q = 0; q < 2; q++) begin
         for (int col = 0; col < 8; col++) begin
           if (column_wait[q][col] != '0) column_wait[q][col] <= column_wait[q][col] - 4'd1;
-        end
-        for (int col = 0; col < 7; col++) begin
-          if (rot_wait[q][col] != '0) rot_wait[q][col] <= rot_wait[q][col] - 4'd1;
         end
         if (d_wait[q] != '0) d_wait[q] <= d_wait[q] - 5'd1;
       end
@@ -854,34 +966,18 @@ module sequencer
       if (op_issue) begin
         column_wait[current_op.job][current_op.norm_column] <= 4'(COLUMN_WAIT);
         d_wait[current_op.job] <= 5'(D_WAIT);
-        if (current_op.rot) begin
-          rot_held[op_slot[0]][current_op.col] <= 1'b1;
-          rot_wait[op_slot[0]][current_op.col] <= 4'(ROT_WAIT);
-        end
       end
 
       for (int k = 0; k < UNITS; k++) begin
-        if (issue[k]) begin
-          step_t item;
-          item = issue_entry[k] ? queue[1] : queue[0];
-          cell_wait[issue_cell[k]] <= 3'(CELL_WAIT);
-          x_lane_wait[item.slot] <= 4'(X_LANE_WAIT);
-          x_boundary_wait[item.slot] <= 4'(X_BOUNDARY_WAIT);
+        if (write_valid[LL][k] && write_mark[LL][k] && (SINGLE == 0 || k < UNITS - 1 || write_phase[LL][k])) begin
+          x_marked[write_mark_slot[LL][k]][write_mark_index[LL][k]] <= 1'b1;
         end
       end
-
-      // rotation released by the last cell of its step
-      if (!extend_mode) begin
-        if (first_finished) begin
-          rot_held[queue[0].slot[0]][queue[0].col] <= 1'b0;
-        end
-        if (second_finished) begin
-          rot_held[queue[1].slot[0]][queue[1].col] <= 1'b0;
-        end
+      if (op_issue && current_op.lane) begin
+        x_marked[op_slot[1:0] - 2'd2][current_op.x_index] <= 1'b0;
       end
     end
   end
-
 
   // the lone lane of an odd count runs phase 1 in the cycle after phase 0
   always_comb begin
@@ -917,10 +1013,18 @@ module sequencer
       if (issue[k] && !(SINGLE == 1 && k == UNITS - 1 && fetch_valid[k] && !fetch_phase[k])) begin
         step_t item;
         item = issue_entry[k] ? queue[1] : queue[0];
-        fetch_cell[k] <= issue_cell[k];
+        fetch_cell[k] <= issue_place[k];
         fetch_r_zero[k] <= item.r_zero;
         fetch_x_zero[k] <= item.x_zero;
         fetch_x_row[k] <= item.x_row;
+        fetch_mark_slot[k] <= item.slot;
+        if (extend_mode) begin
+          fetch_mark[k] <= {1'b0, item.col} + 4'd1 == job_width[item.job];
+          fetch_mark_index[k] <= {1'b0, item.job, 1'(k)};
+        end else begin
+          fetch_mark[k] <= issue_j[k] == item.col + 3'd1;
+          fetch_mark_index[k] <= issue_j[k];
+        end
         fetch_rot_index[k] <= {item.slot[0], item.col};
         fetch_extend[k] <= extend_mode;
         if (extend_mode) begin
@@ -943,6 +1047,9 @@ module sequencer
     read_x_column <= fetch_x_column;
     read_x_source <= fetch_x_source;
     read_x_row <= fetch_x_row;
+    read_mark <= fetch_mark;
+    read_mark_index <= fetch_mark_index;
+    read_mark_slot <= fetch_mark_slot;
     read_r_zero <= fetch_r_zero;
     read_x_zero <= fetch_x_zero;
     read_rot_index <= fetch_rot_index;
@@ -952,10 +1059,19 @@ module sequencer
     write_cell <= {write_cell[LL-1:0], read_cell};
     write_x_column <= {write_x_column[LL-1:0], read_x_column};
     write_x_row <= {write_x_row[LL-1:0], read_x_row};
+    write_mark <= {write_mark[LL-1:0], read_mark};
+    write_mark_index <= {write_mark_index[LL-1:0], read_mark_index};
+    write_mark_slot <= {write_mark_slot[LL-1:0], read_mark_slot};
   end
 
   // operand reads and the rotation source register
-  assign cell_read_addr = read_cell;
+  always_comb begin
+    for (int k = 0; k < UNITS; k++) begin
+      cell_read_en[k] = read_valid[k] && !read_r_zero[k];
+      cell_read_row[k] = read_cell[k][5:3];
+      cell_read_column[k] = read_cell[k][2:0];
+    end
+  end
   assign cell_read_zero = read_r_zero;
   assign x_read_en = read_valid & ~read_x_zero;
   assign x_read_column = read_x_source;
@@ -994,7 +1110,8 @@ module sequencer
         cell_write_en[k] = write_valid[LL][k];
         x_write_en[k] = write_valid[LL][k];
       end
-      cell_write_addr[k] = write_cell[LL][k];
+      cell_write_row[k] = write_cell[LL][k][5:3];
+      cell_write_column[k] = write_cell[LL][k][2:0];
       x_write_column[k] = write_x_column[LL][k];
       x_write_row[k] = write_x_row[LL][k];
     end
