@@ -92,11 +92,11 @@ module boundary (
   // square of a signed value as {carry, sum}, from the and-array of ~x for a
   // negative x, since x^2 = (~x)^2 + 2 (~x) + 1
   function automatic logic [143:0] square(input logic [23:0] value);
-    logic [22:0] magnitude;
+    logic [22:0] folded;
     logic [71:0] row [13];
     int          height [48];
 
-    magnitude = value[22:0] ^ {23{value[23]}};
+    folded = value[22:0] ^ {23{value[23]}};
     for (int r = 0; r < 13; r++) begin
       row[r] = '0;
     end
@@ -105,13 +105,13 @@ module boundary (
     end
 
     for (int i = 0; i < 23; i++) begin
-      row[height[2 * i]][2 * i] = magnitude[i];
+      row[height[2 * i]][2 * i] = folded[i];
       height[2 * i]++;
       for (int j = i + 1; j < 23; j++) begin
-        row[height[i + j + 1]][i + j + 1] = magnitude[i] & magnitude[j];
+        row[height[i + j + 1]][i + j + 1] = folded[i] & folded[j];
         height[i + j + 1]++;
       end
-      row[height[i + 1]][i + 1] = value[23] & magnitude[i];
+      row[height[i + 1]][i + 1] = value[23] & folded[i];
       height[i + 1]++;
     end
     row[height[0]][0] = value[23];
@@ -119,11 +119,11 @@ module boundary (
     return reduce(row);
   endfunction
 
-  // valid and tags
-  logic [9:1] valid;
-  logic [3:0] entry [1:9];
-  logic       first [1:9];
-  logic       identity [2:9];
+  // valid, tags and operands
+  logic [9:1]         valid;
+  logic [3:0]         entry [1:9];
+  logic               first [1:9];
+  logic               identity [2:9];
   logic signed [23:0] x_re [1:7];
   logic signed [23:0] x_im [1:7];
 
@@ -149,11 +149,6 @@ module boundary (
     end
   end
 
-  // column state, indexed by {set, column}
-  logic [47:0] d_state [16];
-  logic [27:0] r_state [16];
-
-  // operands
   always_ff @(posedge clk) begin
     x_re[1] <= op_x_re;
     x_im[1] <= op_x_im;
@@ -162,6 +157,10 @@ module boundary (
       x_im[stage] <= x_im[stage - 1];
     end
   end
+
+  // column state, indexed by {set, column}
+  logic [47:0] d_state [16];
+  logic [27:0] r_state [16];
 
   // squares, carry-save
   logic [143:0] re_square;

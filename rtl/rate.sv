@@ -125,34 +125,50 @@ module rate (
   end
 
   // noise and layer operands
-  logic [15:0]        sigma_squared;
-  logic [27:0]        noise;
-  logic [47:0]        d_current;
-  logic [47:0]        difference;
-  logic               positive;
+  logic [15:0] sigma_squared;
+  logic [27:0] noise;
+  logic [2:0]  layer_next;
+  logic        positive;
 
-  assign sigma_squared = sigma * sigma;
-  assign d_current = d[layer[2:0]];
+  // products are written as sums of rows, which map to an adder tree; the
+  // booth multiplier yosys builds for * ends in a slow chain
+  always_comb begin
+    sigma_squared = '0;
+    for (int i = 0; i < 8; i++) begin
+      sigma_squared = sigma_squared + (sigma[i] ? 16'(sigma) << i : 16'd0);
+    end
+  end
+
+  assign layer_next = state == LAYER_STORE ? layer[2:0] + 3'd1 : layer[2:0];
 
   always_ff @(posedge clk) begin
     if (state == NOISE_SQUARE) begin
       noise <= {sigma_squared, 12'b0};
     end
-    difference <= d_current - {20'b0, noise};
-    positive <= d_current > {20'b0, noise};
   end
 
-  // shared normalizer, loaded every cycle
-  logic [47:0] normalize_input;
+  // shared normalizer
+  // its operand is registered a cycle ahead (noise, then D and D - Q of each
+  // layer), so no select sits in front of the 48-bit shifter
+  logic [47:0] operand;
   logic [47:0] mantissa_next;
   logic [5:0]  shift_next;
   logic [47:0] mantissa;
   logic [5:0]  shift;
 
-  assign normalize_input = state == NOISE_NORMALIZE ? {20'b0, noise} : state == LAYER_N ? difference : d_current;
+  always_ff @(posedge clk) begin
+    case (state)
+      NOISE_SQUARE: operand <= {20'b0, sigma_squared, 12'b0};
+      LAYER_D:      operand <= operand - {20'b0, noise};
+      default:      operand <= d[layer_next];
+    endcase
+    if (state == LAYER_D) begin
+      positive <= operand > {20'b0, noise};
+    end
+  end
 
   normalize norm_unit (
-    .value    (normalize_input),
+    .value    (operand),
     .mantissa (mantissa_next),
     .shift    (shift_next)
   );
@@ -169,6 +185,7 @@ module rate (
   logic [3:0]         log_step;
   logic [7:0]         log_fraction;
   logic signed [6:0]  log_exponent;
+  logic [12:0]        log_product;
   logic [11:0]        log_correction;
   logic signed [18:0] log_value;
   logic signed [18:0] log_noise;
@@ -189,7 +206,14 @@ module rate (
     log_exponent <= 7'sd47 - signed'({1'b0, shift});
   end
 
-  assign log_correction = 12'((log_step * log_fraction + 12'd128) >> 8);
+  always_comb begin
+    log_product = 13'd128;
+    for (int i = 0; i < 4; i++) begin
+      log_product = log_product + (log_step[i] ? 13'(log_fraction) << i : 13'd0);
+    end
+  end
+
+  assign log_correction = 12'(log_product >> 8);
   assign log_value = (19'(log_exponent) <<< 11) + signed'({8'b0, log_base}) + signed'({7'b0, log_correction});
 
   always_ff @(posedge clk) begin
@@ -238,7 +262,9 @@ module rate (
 
   assign biased = exponent + 8'sd16;
   assign code = !positive ? 16'h0000 : biased < 8'sd1 ? 16'h0000 : biased > 8'sd31 ? 16'hffff : {biased[4:0], quotient};
-  assign gain = log_layer > log_noise ? 17'(log_layer - log_noise) : 17'd0;
+  always_ff @(posedge clk) begin
+    gain <= log_layer > log_noise ? 17'(log_layer - log_noise) : 17'd0;
+  end
 
   // no saturation is needed, because eight layers sum to at most 8 * 36 * 2048 < 2^20
   always_ff @(posedge clk) begin

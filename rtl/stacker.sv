@@ -47,14 +47,14 @@ module stacker (
   logic [27:0] even_beam [8];
   logic [27:0] odd_beam [8];
 
-  // job choice, older first
+  // job choice, older first; a job is stacked at 32 rows, the only count with bit 5
   logic        head_pending;
   logic        tail_pending;
   logic        pending;
   logic        next_job;
 
-  assign head_pending = job_valid[job_head] && stacked_serial[job_head] == job_serial[job_head] && stacked_rows[job_head] != 6'd32;
-  assign tail_pending = job_valid[!job_head] && stacked_serial[!job_head] == job_serial[!job_head] && stacked_rows[!job_head] != 6'd32;
+  assign head_pending = job_valid[job_head] && stacked_serial[job_head] == job_serial[job_head] && !stacked_rows[job_head][5];
+  assign tail_pending = job_valid[!job_head] && stacked_serial[!job_head] == job_serial[!job_head] && !stacked_rows[!job_head][5];
   assign pending = head_pending || tail_pending;
   assign next_job = head_pending ? job_head : !job_head;
 
