@@ -50,18 +50,33 @@ module boundary (
     return compress(fourth_level[0], fourth_level[1], fourth_level[2]);
   endfunction
 
-  // radix-4 booth product plus addend, as {carry, sum}. each row keeps width
-  // bits with its sign bit inverted, and the constant this adds comes off the
-  // addend. the negation bits are or-ed into the addend row, so the addend and
-  // bit width - 1 must both lie above bit 2 * digits - 2.
-  function automatic logic [143:0] multiply(input logic [71:0] multiplicand, input logic [23:0] multiplier, input logic [71:0] addend, input int width, input int digits);
-    logic [24:0]  extended;
-    logic [2:0]   digit;
+  // radix-4 booth digits of a multiplier, {negative, two, one} for each digit.
+  // they are registered a stage ahead of the products to keep the decode and
+  // its fanout out of the product stages
+  function automatic logic [35:0] booth_digits(input logic [23:0] multiplier);
+    logic [24:0] extended;
+    logic [2:0]  digit;
+    logic [35:0] digits;
+
+    extended = {multiplier, 1'b0};
+    for (int j = 0; j < 12; j++) begin
+      digit = extended[2 * j +: 3];
+      digits[3 * j] = digit[1] ^ digit[0];
+      digits[3 * j + 1] = (digit[2] & ~digit[1] & ~digit[0]) | (~digit[2] & digit[1] & digit[0]);
+      digits[3 * j + 2] = digit[2] & ~(digit[1] & digit[0]);
+    end
+    return digits;
+  endfunction
+
+  // booth product plus addend, as {carry, sum}. each row keeps width bits with
+  // its sign bit inverted, and the constant this adds comes off the addend.
+  // the negation bits are or-ed into the addend row, so the addend and bit
+  // width - 1 must both lie above bit 2 * digits - 2.
+  function automatic logic [143:0] multiply(input logic [71:0] multiplicand, input logic [35:0] digits_in, input logic [71:0] addend, input int width, input int digits);
     logic [71:0]  chosen;
     logic [71:0]  offset;
     logic [71:0]  row [13];
 
-    extended = {multiplier, 1'b0};
     offset = '0;
     for (int j = 0; j < 12; j++) begin
       if (j < digits) begin
@@ -71,16 +86,10 @@ module boundary (
     row[12] = addend - offset;
     for (int j = 0; j < 12; j++) begin
       if (j < digits) begin
-        digit = extended[2 * j +: 3];
-        case (digit)
-          3'b001, 3'b010: chosen = multiplicand;
-          3'b011:         chosen = multiplicand << 1;
-          3'b100:         chosen = ~(multiplicand << 1);
-          3'b101, 3'b110: chosen = ~multiplicand;
-          default:        chosen = '0;
-        endcase
+        chosen = digits_in[3 * j] ? multiplicand : digits_in[3 * j + 1] ? multiplicand << 1 : '0;
+        chosen = chosen ^ {72{digits_in[3 * j + 2]}};
         row[j] = ((chosen & ((72'(1) << width) - 1)) ^ (72'(1) << (width - 1))) << (2 * j);
-        row[12][2 * j] = row[12][2 * j] | (digit[2] && digit != 3'b111);
+        row[12][2 * j] = row[12][2 * j] | digits_in[3 * j + 2];
       end else begin
         row[j] = '0;
       end
@@ -177,24 +186,25 @@ module boundary (
     square_row[3] <= im_square[119:72];
   end
 
-  // squared magnitude
+  // squared magnitude, and the old D read a cycle ahead of the accumulation
+  // because ops on one column are at least two cycles apart
   logic [143:0] partial_sum;
   logic [143:0] square_sum;
   logic [47:0]  magnitude;
+  logic [47:0]  d_old;
 
   assign partial_sum = compress(72'(square_row[0]), 72'(square_row[1]), 72'(square_row[2]));
   assign square_sum = compress(partial_sum[71:0], partial_sum[143:72], 72'(square_row[3]));
 
   always_ff @(posedge clk) begin
     magnitude <= square_sum[47:0] + square_sum[119:72];
+    d_old <= first[2] ? '0 : d_state[entry[2]];
   end
 
   // norm accumulation
-  logic [47:0] d_old;
   logic [48:0] d_sum;
   logic [47:0] d_new [4:7];
 
-  assign d_old = first[3] ? '0 : d_state[entry[3]];
   assign d_sum = d_old + magnitude;
 
   always_ff @(posedge clk) begin
@@ -236,7 +246,7 @@ module boundary (
   logic [10:0]        table_step;
   logic [18:0]        base;
   logic [10:0]        step;
-  logic [7:0]         fraction;
+  logic [14:0]        fraction_digits;
   logic [4:0]         exponent_6;
 
   rsqrt_rom rsqrt_table (
@@ -248,7 +258,7 @@ module boundary (
   always_ff @(posedge clk) begin
     base <= table_base;
     step <= table_step;
-    fraction <= scaled[7:0];
+    fraction_digits <= 15'(booth_digits(24'(scaled[7:0])));
     exponent_6 <= exponent;
     d_new[6] <= d_new[5];
   end
@@ -259,7 +269,7 @@ module boundary (
   logic [26:0]  y_row [2];
   logic [4:0]   exponent_7;
 
-  assign correction = multiply(72'(step), 24'(fraction), '0, 13, 5);
+  assign correction = multiply(72'(step), 36'(fraction_digits), '0, 13, 5);
   assign interpolated = compress(~correction[71:0], ~correction[143:72], 72'({base, 8'd129}));
 
   always_ff @(posedge clk) begin
@@ -274,7 +284,7 @@ module boundary (
   // is fixed. D' >= x^2 keeps |x << k| below 2^24 and D' << k below 2^48. an r
   // that overflows 28 bits after the shift can only give c = 4095.
   logic [26:0]        y_full;
-  logic [18:0]        rsqrt;
+  logic [29:0]        rsqrt_digits;
   logic [27:0]        r_old;
   logic [50:0]        r_wide;
   logic [27:0]        r_aligned;
@@ -288,7 +298,7 @@ module boundary (
   assign r_wide = 51'(r_old) << exponent_7;
 
   always_ff @(posedge clk) begin
-    rsqrt <= y_full[26:8];
+    rsqrt_digits <= 30'(booth_digits(24'(y_full[26:8])));
     r_aligned <= r_wide[27:0];
     r_large <= r_wide[50:28] != '0;
     x_re_aligned <= 25'(x_re[7]) <<< exponent_7;
@@ -307,10 +317,10 @@ module boundary (
   logic [66:0]  r_row [2];
   logic         r_large_9;
 
-  assign cosine_product = multiply(72'(r_aligned), 24'(rsqrt), 72'(1) << 32, 30, 10);
-  assign sine_re_product = multiply(72'(x_re_aligned), 24'(rsqrt), 72'(1) << 30, 26, 10);
-  assign sine_im_product = multiply(72'(x_im_aligned), 24'(rsqrt), 72'(1) << 30, 26, 10);
-  assign r_product = multiply(72'(d_aligned), 24'(rsqrt), 72'(1) << 36, 50, 10);
+  assign cosine_product = multiply(72'(r_aligned), 36'(rsqrt_digits), 72'(1) << 32, 30, 10);
+  assign sine_re_product = multiply(72'(x_re_aligned), 36'(rsqrt_digits), 72'(1) << 30, 26, 10);
+  assign sine_im_product = multiply(72'(x_im_aligned), 36'(rsqrt_digits), 72'(1) << 30, 26, 10);
+  assign r_product = multiply(72'(d_aligned), 36'(rsqrt_digits), 72'(1) << 36, 50, 10);
 
   always_ff @(posedge clk) begin
     cosine_row[0] <= cosine_product[46:0];
@@ -346,23 +356,43 @@ module boundary (
   assign sine_im_raw = sine_im_sum[43:31];
   assign sine_re = sine_re_raw > 13'sd1023 ? 11'sd1023 : sine_re_raw < -13'sd1023 ? -11'sd1023 : sine_re_raw[10:0];
   assign sine_im = sine_im_raw > 13'sd1023 ? 11'sd1023 : sine_im_raw < -13'sd1023 ? -11'sd1023 : sine_im_raw[10:0];
-  assign r_new = r_sum[66:65] != '0 ? '1 : r_sum[64:37];
 
-  // an identity op keeps r, except on the first row of a job, which clears it
   always_ff @(posedge clk) begin
     rot_col <= entry[9][2:0];
     rot_set <= entry[9][3];
     rot_word <= identity[9] ? '0 : {sine_im, sine_re, cosine};
-    if (valid[9] && (!identity[9] || first[9])) begin
-      r_state[entry[9]] <= identity[9] ? '0 : r_new;
+  end
+
+  // the new r is written a cycle after the rotation leaves, to keep the write
+  // off the adder. it is read again at stage 7 of the next op on its column,
+  // which comes at least four cycles later
+  logic        r_write;
+  logic [3:0]  r_entry;
+  logic        r_clear;
+  logic [29:0] r_high;
+
+  always_ff @(posedge clk) begin
+    r_entry <= entry[9];
+    r_clear <= identity[9];
+    r_high <= r_sum[66:37];
+  end
+
+  // an identity op keeps r, except on the first row of a job, which clears it
+  assign r_new = r_clear ? '0 : r_high[29:28] != '0 ? '1 : r_high[27:0];
+
+  always_ff @(posedge clk) begin
+    if (r_write) begin
+      r_state[r_entry] <= r_new;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       rot_valid <= 1'b0;
+      r_write <= 1'b0;
     end else begin
       rot_valid <= valid[9];
+      r_write <= valid[9] && (!identity[9] || first[9]);
     end
   end
 

@@ -26,6 +26,8 @@ module desc_queue (
   logic [15:0] spare_seq;
   logic [3:0]  spare_status;
   logic [15:0] seq_q;
+  logic        push_q;
+  logic [15:0] seq_next;
   logic        head_valid_d;
   logic        spare_valid_d;
   logic        ready_q;
@@ -62,6 +64,10 @@ module desc_queue (
     end
   end
 
+  // the count of pushes runs a cycle late so that s_desc_tvalid never enters
+  // its carry chain. the pending push is added back to give the number taken
+  assign seq_next = seq_q + 16'(push_q);
+
   // A push never meets a full queue, because ready is low while the spare entry is in use.
   assign head_valid_d  = spare_valid | push | (desc_valid & ~pop);
   assign spare_valid_d = (spare_valid | (push & desc_valid)) & ~pop;
@@ -71,14 +77,14 @@ module desc_queue (
       desc_valid  <= 1'b0;
       spare_valid <= 1'b0;
       seq_q       <= '0;
+      push_q      <= 1'b0;
       ready_q     <= 1'b0;
     end else begin
       desc_valid  <= head_valid_d;
       spare_valid <= spare_valid_d;
       ready_q     <= enable & ~spare_valid_d;
-      if (push) begin
-        seq_q <= seq_q + 1'b1;
-      end
+      seq_q       <= seq_next;
+      push_q      <= push;
     end
   end
 
@@ -89,7 +95,7 @@ module desc_queue (
       desc_status <= spare_status;
     end else if (push & (pop | ~desc_valid)) begin
       desc_data   <= s_desc_tdata;
-      desc_seq    <= seq_q;
+      desc_seq    <= seq_next;
       desc_status <= check;
     end
   end
@@ -97,7 +103,7 @@ module desc_queue (
   always_ff @(posedge clk) begin
     if (push & desc_valid & ~pop) begin
       spare_data   <= s_desc_tdata;
-      spare_seq    <= seq_q;
+      spare_seq    <= seq_next;
       spare_status <= check;
     end
   end

@@ -208,8 +208,11 @@ module qrd
   logic [2:0]              op_col;
   logic                    op_set;
   logic                    op_first;
+  logic                    op_x_read;
   logic [2:0]              op_x_column;
   logic [3:0]              op_x_row;
+  logic                    op_x_pop;
+  logic [1:0]              op_x_queue;
   logic                    op_x_load;
   logic [23:0]             op_x_value;
   logic [23:0]             op_x_re;
@@ -245,6 +248,8 @@ module qrd
   logic [UNITS-1:0]        x_write_en;
   logic [UNITS-1:0][2:0]   x_write_column;
   logic [UNITS-1:0][3:0]   x_write_row;
+  logic [UNITS-1:0]        x_push_en;
+  logic [UNITS-1:0][1:0]   x_push_queue;
   logic [UNITS-1:0][23:0]  x_write_re;
   logic [UNITS-1:0][23:0]  x_write_im;
 
@@ -297,8 +302,11 @@ module qrd
     .op_col            (op_col),
     .op_set            (op_set),
     .op_first          (op_first),
+    .op_x_read         (op_x_read),
     .op_x_column       (op_x_column),
     .op_x_row          (op_x_row),
+    .op_x_pop          (op_x_pop),
+    .op_x_queue        (op_x_queue),
     .op_x_load         (op_x_load),
     .op_x_value        (op_x_value),
     .rot_valid         (rot_valid),
@@ -323,6 +331,8 @@ module qrd
     .x_write_en        (x_write_en),
     .x_write_column    (x_write_column),
     .x_write_row       (x_write_row),
+    .x_push_en         (x_push_en),
+    .x_push_queue      (x_push_queue),
     .prefix_read       (prefix_read),
     .prefix_write      (prefix_write),
     .prefix_addr       (prefix_addr),
@@ -417,6 +427,7 @@ module qrd
     .PORTS (UNITS)
   ) u_xbuf (
     .clk             (array_clk),
+    .rst             (rst),
     .stack_write     (stack_write),
     .stack_row       (stack_row),
     .stack_mask      (stack_mask),
@@ -434,8 +445,13 @@ module qrd
     .read_zero       (x_read_zero),
     .read_re         (x_read_re),
     .read_im         (x_read_im),
+    .push_en         (x_push_en),
+    .push_queue      (x_push_queue),
+    .boundary_read   (op_x_read),
     .boundary_column (op_x_column),
     .boundary_row    (op_x_row),
+    .boundary_pop    (op_x_pop),
+    .boundary_queue  (op_x_queue),
     .boundary_load   (op_x_load),
     .boundary_value  (op_x_value),
     .boundary_re     (op_x_re),

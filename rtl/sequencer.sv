@@ -39,8 +39,11 @@ module sequencer
   output logic [2:0]                   op_col,
   output logic                         op_set,
   output logic                         op_first,
+  output logic                         op_x_read,
   output logic [2:0]                   op_x_column,
   output logic [3:0]                   op_x_row,
+  output logic                         op_x_pop,
+  output logic [1:0]                   op_x_queue,
   output logic                         op_x_load,
   output logic [23:0]                  op_x_value,
   input  logic                         rot_valid,
@@ -67,6 +70,8 @@ module sequencer
   output logic [UNITS-1:0]             x_write_en,
   output logic [UNITS-1:0][2:0]        x_write_column,
   output logic [UNITS-1:0][3:0]        x_write_row,
+  output logic [UNITS-1:0]             x_push_en,
+  output logic [UNITS-1:0][1:0]        x_push_queue,
 
   // prefix banks
   output logic [3:0]                   prefix_read,
@@ -228,16 +233,29 @@ module sequencer
     return difference[7];
   endfunction
 
-  // a job still has slots at or after this one
+  // a job still has slots at or after this one; registered, because a stream
+  // never moves on in the cycle after a move or a job start
   logic [1:0] op_covered;
   logic [1:0] lane_covered;
 
-  always_comb begin
-    for (int q = 0; q < 2; q++) begin
-      op_covered[q] = job_active[q] && !slot_before(job_last[q], local_slot(op_slot, job_start[q]));
-      lane_covered[q] = job_active[q] && !slot_before(job_last[q], local_slot(lane_slot, job_start[q]));
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      op_covered <= '0;
+      lane_covered <= '0;
+    end else begin
+      for (int q = 0; q < 2; q++) begin
+        op_covered[q] <= job_active[q] && !slot_before(job_last[q], local_slot(op_slot, job_start[q]));
+        lane_covered[q] <= job_active[q] && !slot_before(job_last[q], local_slot(lane_slot, job_start[q]));
+      end
     end
   end
+
+  // local slot of each job at each stream's slot and the one after, kept one
+  // cycle ahead; a job's steps never come in the cycle after its start
+  logic [1:0][7:0] op_local_here;
+  logic [1:0][7:0] op_local_next;
+  logic [1:0][7:0] lane_local_here;
+  logic [1:0][7:0] lane_local_next;
 
   // step masks of the slot after each stream's own, bit 2 * column + job
   logic [15:0] op_next_mask;
@@ -396,6 +414,7 @@ module sequencer
   logic [LL:0][UNITS-1:0][2:0] write_x_column;
   logic [LL:0][UNITS-1:0][3:0] write_x_row;
   logic [LL:0][UNITS-1:0]      write_mark;
+  logic [LL:0][UNITS-1:0]      write_extend;
   logic [LL:0][UNITS-1:0][2:0] write_mark_index;
   logic [LL:0][UNITS-1:0][1:0] write_mark_slot;
 
@@ -550,15 +569,15 @@ module sequencer
     return pick;
   endfunction
 
-  function automatic step_t make_step(input logic [4:0] pick, input logic [7:0] slot, input logic [7:0] start,
+  function automatic step_t make_step(input logic [4:0] pick, input logic [7:0] slot, input logic [7:0] t,
                                       input logic [3:0] width);
     step_t item;
     logic [2:0] col;
     logic signed [9:0] m;
     logic [7:0] row_slot;
     col = pick[3:1];
-    m = row_at(local_slot(slot, start), {1'b0, col});
-    row_slot = start + 8'(m) - 8'd1;
+    m = row_at(t, {1'b0, col});
+    row_slot = slot - {4'b0, col, 1'b0};
     item.valid = pick[4];
     item.job = pick[0];
     item.col = col;
@@ -588,8 +607,8 @@ module sequencer
   assign lane_pick = lane_advance ? lane_pick_next[3:0] : lane_pick_here[3:0];
   assign lane_pick_valid = lane_advance ? lane_pick_next[4] : lane_pick_here[4];
   assign lane_new = lane_advance
-    ? make_step(lane_pick_next, lane_slot + 8'd1, job_start[lane_pick_next[0]], job_width[lane_pick_next[0]])
-    : make_step(lane_pick_here, lane_slot, job_start[lane_pick_here[0]], job_width[lane_pick_here[0]]);
+    ? make_step(lane_pick_next, lane_slot + 8'd1, lane_local_next[lane_pick_next[0]], job_width[lane_pick_next[0]])
+    : make_step(lane_pick_here, lane_slot, lane_local_here[lane_pick_here[0]], job_width[lane_pick_here[0]]);
 
   // lane stream slot advance
 
@@ -680,12 +699,27 @@ module sequencer
   assign op_advance = (op_mask == '0) && (!current_op.valid || op_issue) && op_next_ok && !slot_before(lane_slot, op_slot) && (op_covered != '0);
   assign op_load = !current_op.valid || op_issue;
 
+  // local slots follow the stream moves
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 2; q++) begin
+      op_local_here[q] <= local_slot(op_slot, job_start[q]) + {7'b0, op_advance};
+      op_local_next[q] <= local_slot(op_slot, job_start[q]) + 8'd1 + {7'b0, op_advance};
+      lane_local_here[q] <= local_slot(lane_slot, job_start[q]) + {7'b0, lane_advance};
+      lane_local_next[q] <= local_slot(lane_slot, job_start[q]) + 8'd1 + {7'b0, lane_advance};
+    end
+  end
+
   // boundary issue check
 
   always_comb begin
     op_issue = current_op.valid;
     if (current_op.lane && !x_marked[op_slot[1:0] - 2'd2][current_op.x_index]) begin
       op_issue = 1'b0;
+    end
+    for (int k = 0; k < UNITS; k++) begin
+      if (!extend_mode && !current_op.sigma && fetch_valid[k] && !fetch_x_zero[k] && fetch_x_source[k] == current_op.x_column) begin
+        op_issue = 1'b0;
+      end
     end
     if (current_op.from_stack && stacked[current_op.job] < current_op.m) begin
       op_issue = 1'b0;
@@ -710,7 +744,7 @@ module sequencer
     return pick;
   endfunction
 
-  function automatic op_t make_op(input logic [4:0] pick, input logic [7:0] slot, input logic [7:0] start,
+  function automatic op_t make_op(input logic [4:0] pick, input logic [7:0] slot, input logic [7:0] t,
                                   input logic extend, input logic [3:0] width);
     op_t op;
     logic [2:0] field;
@@ -720,11 +754,12 @@ module sequencer
     logic stack_row;
     field = pick[3:1];
     if (extend) begin
-      m = row_at(local_slot(slot, start), width);
+      m = row_at(t, width);
+      row_slot = slot - {3'b0, width, 1'b0};
     end else begin
-      m = row_at(local_slot(slot, start), {1'b0, field});
+      m = row_at(t, {1'b0, field});
+      row_slot = slot - {4'b0, field, 1'b0};
     end
-    row_slot = start + 8'(m) - 8'd1;
     op.valid = pick[4];
     op.job = pick[0];
     op.m = m[5:0];
@@ -762,8 +797,8 @@ module sequencer
   assign op_pick_next = pick_op(op_next_mask);
   assign op_pick = op_advance ? op_pick_next : op_pick_here;
   assign op_new = op_advance
-    ? make_op(op_pick_next, op_slot + 8'd1, job_start[op_pick_next[0]], job_mode[op_pick_next[0]] == MODE_EXTEND, job_width[op_pick_next[0]])
-    : make_op(op_pick_here, op_slot, job_start[op_pick_here[0]], job_mode[op_pick_here[0]] == MODE_EXTEND, job_width[op_pick_here[0]]);
+    ? make_op(op_pick_next, op_slot + 8'd1, op_local_next[op_pick_next[0]], job_mode[op_pick_next[0]] == MODE_EXTEND, job_width[op_pick_next[0]])
+    : make_op(op_pick_here, op_slot, op_local_here[op_pick_here[0]], job_mode[op_pick_here[0]] == MODE_EXTEND, job_width[op_pick_here[0]]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -831,6 +866,9 @@ module sequencer
   logic [3:0] operand_x_row;
   logic       operand_sigma;
   logic [7:0] operand_sigma_value;
+  logic       operand_read;
+  logic       operand_pop;
+  logic [1:0] operand_queue;
 
   always_ff @(posedge clk) begin
     if (op_issue) begin
@@ -846,12 +884,18 @@ module sequencer
       operand_x_row <= current_op.x_row;
       operand_sigma <= current_op.sigma;
       operand_sigma_value <= job_sigma[current_op.job];
+      operand_queue <= current_op.x_index[1:0];
     end
+    operand_read <= op_issue && !current_op.sigma && !extend_mode;
+    operand_pop <= op_issue && !current_op.sigma && extend_mode;
     op_col <= operand_column;
     op_set <= operand_job;
     op_first <= operand_first;
   end
 
+  assign op_x_read = operand_read;
+  assign op_x_pop = operand_pop;
+  assign op_x_queue = operand_queue;
   assign op_x_row = operand_x_row;
   assign op_x_load = operand_sigma;
   assign op_x_value = {10'b0, operand_sigma_value, 6'b0};
@@ -1060,6 +1104,7 @@ module sequencer
     write_x_column <= {write_x_column[LL-1:0], read_x_column};
     write_x_row <= {write_x_row[LL-1:0], read_x_row};
     write_mark <= {write_mark[LL-1:0], read_mark};
+    write_extend <= {write_extend[LL-1:0], read_extend};
     write_mark_index <= {write_mark_index[LL-1:0], read_mark_index};
     write_mark_slot <= {write_mark_slot[LL-1:0], read_mark_slot};
   end
@@ -1114,6 +1159,8 @@ module sequencer
       cell_write_column[k] = write_cell[LL][k][2:0];
       x_write_column[k] = write_x_column[LL][k];
       x_write_row[k] = write_x_row[LL][k];
+      x_push_en[k] = x_write_en[k] && write_mark[LL][k] && write_extend[LL][k];
+      x_push_queue[k] = write_mark_index[LL][k][1:0];
     end
   end
 

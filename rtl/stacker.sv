@@ -68,14 +68,28 @@ module stacker (
   assign user_index = job_users[job][user[2:0]];
   assign user_column = job_extend[job] ? {1'b0, job, user[0]} : user[2:0];
   assign pair = stacked_rows[job][4:1];
-  assign row_slot = job_start[job] + {3'b0, stacked_rows[job][4:0]};
   assign lead = row_slot - boundary_slot;
 
   // a row is written once the boundary has left the slot before it, because the
-  // row that last held its entries is dead by then
+  // row that last held its entries is dead by then; the check is registered and
+  // restarts with each row
   logic        row_open;
 
-  assign row_open = lead == 8'd0 || lead == 8'd1 || lead[7];
+  always_ff @(posedge clk) begin
+    if (state == DRAIN) begin
+      row_slot <= job_start[job] + {3'b0, stacked_rows[job][4:0]};
+    end else if (state == WRITE_EVEN && row_done) begin
+      row_slot <= row_slot + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || state == DRAIN || (state == WRITE_EVEN && row_done)) begin
+      row_open <= 1'b0;
+    end else begin
+      row_open <= lead == 8'd0 || lead == 8'd1 || lead[7];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
