@@ -598,7 +598,8 @@ delivers no result for 20,000 clk cycles while results are due, or that runs pas
    * - ``workload``
      - 24 back-to-back 8-user evaluations and 24 two-candidate extensions with every stream
        ready, printing ``FIGURE group_cycles`` and ``FIGURE pair_cycles`` from the result
-       spacing in the middle of each set
+       spacing in the middle of each set, and failing when either figure is above its limit
+       in the specification
    * - ``stalls``
      - random valid gaps, random ``m_res_tready`` backpressure and stall bursts, from a seed
    * - ``longstall``

@@ -267,6 +267,8 @@ def review():
     case.load(make_subband(case.rng, sigma))
     case.load(make_subband(case.rng, sigma), length=512)
     case.load(make_subband(case.rng, sigma))
+    case.load(make_subband(case.rng, sigma), length=300)
+    case.load(make_subband(case.rng, sigma))
     case.swap()
 
     # zero coefficient and all-zero user, extension straight after the store
@@ -298,11 +300,33 @@ def review():
     for bank in (0, 1, 0, 2, 0, 3, 0, 0):
         case.extend(bank, pick_users(case.rng, 2, prefixes[bank]))
 
+    # single candidates in both job slots, where one cell alone paces each column
+    for count in range(1, 8):
+        bank = count % 4
+        users = pick_users(case.rng, count)
+        case.store(bank, users, sigma)
+        for candidates in (1, 1, 2, 1, 1):
+            case.extend(bank, pick_users(case.rng, candidates, users))
+    for bank, singles in ((3, 4), (0, 3)):
+        users = pick_users(case.rng, 7)
+        case.store(bank, users, sigma)
+        for _ in range(singles):
+            case.extend(bank, pick_users(case.rng, 1, users))
+
+    # group sizes changing from one evaluation to the next
+    for count in (8, 2, 7, 1, 6, 3, 8, 5, 4, 1, 8):
+        case.evaluate(pick_users(case.rng, count), sigma)
+
     # discarded load until the next good one
     case.swap()
     case.evaluate(pick_users(case.rng, 8), sigma)
     case.evaluate(pick_users(case.rng, 4), sigma)
     case.extend(0, [1])
+
+    # swaps queued while their loads arrive, the middle one cut short
+    case.swap()
+    case.swap()
+    case.evaluate(pick_users(case.rng, 5), sigma)
     case.swap()
     case.evaluate(pick_users(case.rng, 8), sigma)
     case.evaluate(pick_users(case.rng, 3), sigma)

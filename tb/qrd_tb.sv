@@ -49,6 +49,8 @@ module qrd_tb;
   localparam int STATUS_BAD_LOAD = 6;
 
   localparam int STALL_LIMIT = 20000;
+  localparam int GROUP_CYCLES_LIMIT = 550;
+  localparam int PAIR_CYCLES_LIMIT = 286;
 
   logic clk = 1'b0;
   logic hclk = 1'b0;
@@ -329,6 +331,12 @@ module qrd_tb;
         irq_expect[LOAD_DISCARDED] = 1'b1;
       end
       last_load_good = beats_in_load == BEATS_PER_LOAD;
+      if (last_load_good)
+        $display("cycle %0d: load %0d ends after %0d beats, good", cycle, good_loads + bad_loads,
+                 beats_in_load);
+      else
+        $display("cycle %0d: load %0d ends after %0d beats, discarded", cycle,
+                 good_loads + bad_loads, beats_in_load);
       beats_in_load = 0;
     end
   endtask
@@ -342,8 +350,11 @@ module qrd_tb;
       if (s_desc_tvalid && ready_seen) begin
         if (descriptor_fifo.size() > 0)
           void'(descriptor_fifo.pop_front());
-        if (!clk_reset_window)
+        if (!clk_reset_window) begin
+          if (s_desc_tdata[1:0] == 2'(MODE_SWAP))
+            $display("cycle %0d: swap seq %0d accepted", cycle, descriptors_accepted);
           descriptors_accepted++;
+        end
         s_desc_tvalid = 1'b0;
       end
       if (!descriptor_on) begin
@@ -425,8 +436,13 @@ module qrd_tb;
       if (hold_remaining > 0) begin
         hold_remaining--;
         m_res_tready = 1'b0;
+        if (hold_remaining == 0)
+          $display("cycle %0d: hold ends, %0d descriptors accepted, %0d results taken", cycle,
+                   descriptors_accepted, received_count);
       end else if (hold_point < 2 && received_count == hold_index[hold_point] && !have_first
                    && m_res_tvalid) begin
+        $display("cycle %0d: m_res_tready low for %0d cycles, %0d descriptors accepted, %0d results taken",
+                 cycle, hold_length[hold_point], descriptors_accepted, received_count);
         hold_remaining = hold_length[hold_point];
         hold_point++;
         m_res_tready = 1'b0;
@@ -465,6 +481,8 @@ module qrd_tb;
       irq_expect[ERROR_RESULT] = 1'b1;
     end
     if (field_mode(value) == MODE_SWAP) begin
+      $display("cycle %0d: swap seq %0d returns status %0d", cycle, field_seq(value),
+               field_status(value));
       received_swaps++;
       compute_valid_expect = field_status(value) == STATUS_OK;
     end
@@ -518,6 +536,8 @@ module qrd_tb;
     @(negedge hclk);
     if (release_hresetn) begin
       hresetn = 1'b1;
+      $display("%0.1f ns: hresetn rises, address phase of %h driven for the next hclk edge",
+               $realtime, address);
       if (!s_ahb_hreadyout)
         fail("hreadyout low in the first hclk cycle after hresetn");
     end
@@ -851,7 +871,8 @@ module qrd_tb;
     check_end_state(scenario_name);
   endtask
 
-  task automatic report_spacing(input string figure, input int mode, input bit first_only);
+  task automatic report_spacing(input string figure, input int mode, input bit first_only,
+                                input int limit);
     longint times [MAX_RESULTS];
     int n;
     int low;
@@ -869,6 +890,8 @@ module qrd_tb;
     high = n - n / 4 - 1;
     spacing = real'(times[high] - times[low]) / real'(high - low);
     $display("FIGURE %s %0d", figure, int'(spacing + 0.5));
+    if (int'(spacing + 0.5) > limit)
+      fail($sformatf("%s %0d above the limit of %0d", figure, int'(spacing + 0.5), limit));
   endtask
 
   task automatic test_workload();
@@ -877,8 +900,8 @@ module qrd_tb;
     reset_both();
     enable_engine();
     run_scenario(scenario_name);
-    report_spacing("group_cycles", MODE_EVALUATE, 1'b0);
-    report_spacing("pair_cycles", MODE_EXTEND, 1'b1);
+    report_spacing("group_cycles", MODE_EVALUATE, 1'b0, GROUP_CYCLES_LIMIT);
+    report_spacing("pair_cycles", MODE_EXTEND, 1'b1, PAIR_CYCLES_LIMIT);
     check_end_state(scenario_name);
   endtask
 
@@ -1005,6 +1028,8 @@ module qrd_tb;
     if (!irq)
       fail("rst_hclk: irq low with LOAD_COMPLETE enabled");
 
+    $display("cycle %0d: hresetn asserted, queue full for %0d cycles, %0d descriptors accepted, %0d results taken",
+             cycle, desc_blocked_cycles, descriptors_accepted, received_count);
     @(posedge hclk);
     #0.4 hresetn = 1'b0;
     hclk_cycles(6);
@@ -1029,6 +1054,8 @@ module qrd_tb;
       if (guard > 40000)
         fail($sformatf("rst_hclk: %0d of %0d results after hresetn", received_count, results_due));
     end
+    $display("cycle %0d: all %0d results of the %0d accepted descriptors taken", cycle,
+             results_due, accepted);
     clk_cycles(1000);
     if (received_count != results_due || descriptors_accepted != accepted)
       fail("rst_hclk: traffic moved while ENABLE was 0");
@@ -1049,7 +1076,7 @@ module qrd_tb;
     ahb_access(1'b1, REG_CTRL, 32'd1, HSIZE_WORD, HTRANS_NONSEQ, 1'b1, 1'b1);
     if (ahb_response)
       fail("rst_hclk: first transfer after hresetn got ERROR");
-    $display("rst_hclk: first transfer after hresetn held for %0d wait states", ahb_waits);
+    $display("%0.1f ns: that write completes after %0d wait states", $realtime, ahb_waits);
     desc_closed_check = 1'b0;
     enable_expect = 1'b1;
     ahb_expect(REG_CTRL, 1, '1, "rst_hclk: CTRL written in the first cycle");
