@@ -26,90 +26,97 @@ Findings
      - serious
      - Slope-two wavefront: step (m, i) runs in slot m + 2(i-1), the column path gets two slots and
        a cell is reused one slot later. Two jobs in flight, 39 slots a job.
-     - bench run ``test=workload`` (``FIGURE group_cycles``, limit 550); ``model/schedule.py``
+     - ``make bench``, run ``+test=workload`` (``FIGURE group_cycles``, limit 550), and
+       ``model/schedule.py``
    * - 2
      - Two 8-user evaluations back to back: the second job restarts d_i at column i while the first
        job's last rows are still at column 8, so the rate unit reads a mix of both jobs.
      - serious
      - d and r_ii are held per job in two sets chosen by job parity.
-     - bench runs ``test=review`` and ``test=workload`` (back-to-back groups against the model)
+     - ``make bench``, runs ``+test=review`` and ``+test=workload`` (back-to-back groups against
+       the model)
    * - 3
      - A store whose user has a zero coefficient skips a rotation, so the words stored in issue
        order shift and every later word of an extension is applied to the wrong cell.
      - serious
      - One word for every step at an address fixed by row and column. A zero x_i stores the
        identity code (c = 0, s = 0), which the lanes pass through in every mode.
-     - bench run ``test=review`` (zero coefficient and all-zero user, then extensions equal to
-       direct evaluation bit for bit)
+     - ``make bench``, run ``+test=review`` (zero coefficient and all-zero user, then extensions
+       equal to direct evaluation bit for bit)
    * - 4
      - A store into bank 0 followed at once by an extension on bank 0 starts the extension when
        the array drains, before the result words and the valid bit are written.
      - serious
      - A job of another mode starts only after the previous job's result has left the rate unit and,
        after a store, once its words and side registers are written.
-     - bench runs ``test=review`` and ``test=modes``
+     - ``make bench``, runs ``+test=review`` and ``+test=modes``
    * - 5
      - An hclk reset alone clears ENABLE, but a write-triggered handshake sends nothing, so the
        engine keeps taking descriptors. A clk reset alone leaves the AHB side reading the old copy.
      - serious
      - ENABLE and configuration cross as levels through two-stage synchronisers sampled every
        cycle. One-shot commands use a four-phase handshake that each side restarts from idle.
-     - bench runs ``test=rst_clk`` and ``test=rst_hclk``
+     - ``make bench``, runs ``+test=rst_clk`` and ``+test=rst_hclk``
    * - 6
      - rst_n asserted while a result beat is stalled: the gated registers see no edge, their
        synchronous reset never acts, and a stale beat leaves after reset.
      - serious
      - The synchronised reset holds every clock gate open.
-     - bench run ``test=rst_clk``; four-state reset simulation (``scripts/xcheck``)
+     - ``make bench``, run ``+test=rst_clk``, and the four-state reset simulation
+       ``scripts/xcheck.sh``
    * - 7
      - With the block idle and its clocks gated, a channel load or a stalled result waits on an
        edge that never comes.
      - serious
      - The stream interfaces and the channel banks are on the ungated clock.
-     - bench runs ``test=idle`` and ``test=longstall``
+     - ``make bench``, runs ``+test=idle`` and ``+test=longstall``, and
+       ``scripts/idle_power.sh`` on the final netlist (not run yet)
    * - 8
      - Five lanes need three read and three write ports of the cell file, and three lanes cannot
        give each of two candidates two lanes.
      - serious
      - ceil(LANES/2) ports of each kind. At three lanes a pair reads three words every four cycles.
        A fifth lane speeds evaluation only. Throughput is specified at four lanes.
-     - synthesis cell count at LANES 3, 4 and 5 (``runs/``); bench runs at LANES 4
+     - ``make lanes`` (``runs/synth-sizing.rst``) and ``make bench`` at LANES 4
    * - 9
      - 768 SRAM inputs at 55 ps hold, with skew between SRAMs and their drivers, need about seven
        buffers each. With scan and the B0 hold uncertainty the hold buffers reach 9.7% of cell area.
      - serious
      - SRAM clock pins are hung on the leaf buffers of their driving registers after clock tree
        synthesis. A0 is closed with a few ps of hold margin.
-     - hold-buffer area script on the routed database (not run yet)
+     - ``scripts/hold_buffers.tcl`` on the A0 and B0 routed databases (not run yet)
    * - 10
      - Sign-off fed along the whole M9 straps reads under 1% drop and hides the block's own drop
        under real bumps.
      - serious
      - Each rail is fed at points on the M9 straps at a 50 um bump pitch.
-     - sign-off check ``ir`` with those feed points (not run yet)
+     - sign-off check ``ir`` with the feed points that ``flow/feed_points.tcl`` writes into
+       ``signoff/qrd.toml`` (not run yet)
    * - 11
      - An extension pair also needs the new user's identity row at the new column, so it has 40
        boundary operations, not 39.
      - moderate
      - The budget counts it. With two jobs in flight a pair takes about 256 cycles.
-     - bench run ``test=workload`` (``FIGURE pair_cycles``, limit 286)
+     - ``make bench``, run ``+test=workload`` (``FIGURE pair_cycles``, limit 286)
    * - 12
      - A descriptor or beat offered in the cycles before the synchronised reset takes effect is
        accepted and then lost.
      - moderate
      - The interface document states the window.
-     - bench run ``test=rst_clk``
+     - ``make bench``, run ``+test=rst_clk``
    * - 13
      - Sign-off holds ASAP7 register clock pins to 60 ps transition at the typical corner, tighter
        than the 150 ps of the requirements.
      - moderate
      - The clock tree is built for 60 ps at typical. The SDC keeps 150 ps.
-     - sign-off check ``clocks`` (not run yet)
+     - sign-off check ``clocks`` and ``scripts/clock_skew.tcl`` on the routed database (not run
+       yet)
    * - 14
      - The first die estimate left out the extra area of scan flops.
      - moderate
      - Included. The die is resized after the first synthesis and at RTL freeze.
-     - floorplan check script and utilisation on the final database (placement only so far)
+     - ``make check-floorplan`` on the placed database, and ``scripts/utilisation.tcl`` on the
+       final database (not run yet)
 
 Cases of the second reading
 ---------------------------
@@ -130,7 +137,7 @@ Cases of the second reading
      - serious
      - A job starts only when the rate unit has taken the d values of the previous job that used
        the same set, in every mode.
-     - bench run ``test=longstall``
+     - ``make bench``, run ``+test=longstall``
    * - S2
      - A channel load with an early tlast is discarded, and the swap queued for it then takes the
        next subband, so every later group is scored one subband late with good status.
@@ -138,27 +145,28 @@ Cases of the second reading
      - A discarded load occupies the load side as a bad subband until its swap. That swap returns
        status BAD_LOAD, frees the load side and leaves the compute side not valid until the next
        good swap.
-     - bench run ``test=modes`` and ``test=review``
+     - ``make bench``, runs ``+test=modes`` and ``+test=review``
    * - S3
      - Two extensions in flight, the younger on a short prefix. Read-port priority displaces its
        words, so it reads a cell again three cycles after the previous read, inside the lane loop.
      - serious
      - The sequencer keeps successive updates of one cell at least one lane loop apart, after any
        arbitration.
-     - bench run ``test=review`` (back-to-back extensions on prefixes of 1 to 5 users)
+     - ``make bench``, run ``+test=review`` (back-to-back extensions on prefixes of 1 to 7
+       users, single candidates in both job slots)
    * - S4
      - An AHB transfer in the first hclk cycle after hresetn rises is acknowledged while the
        registers are still in their synchronised reset, and is lost.
      - serious
      - The address phase is captured by a register without reset. The data phase is held with
        hreadyout low until the synchronised reset ends, and then performed.
-     - bench run ``test=rst_hclk``
+     - ``make bench``, run ``+test=rst_hclk``
    * - S5
      - After an hclk reset alone, the fate of queued descriptors was left open.
      - moderate
      - ENABLE low closes only s_desc_tready. Every accepted descriptor, queued ones included, runs
        and returns its result.
-     - bench run ``test=rst_hclk``
+     - ``make bench``, run ``+test=rst_hclk``
 
 Not adopted
 -----------

@@ -445,10 +445,10 @@ Timing budgets
      - Rule
    * - boundary issue to rotation word ready (B)
      - at most 10
-     - planned 8
+     - 10 as built
    * - lane input to output (L)
      - at most 4
-     - planned 3
+     - 4 as built
    * - lane loop, cell read to cell written
      - L + 2, at most 6
      - successive reads of one cell at least this far apart
@@ -490,8 +490,10 @@ counted from the issue of an operation.
 Lane
 ~~~~
 
-An evaluation lane rotates one cell in two consecutive lane cycles, first the new r and then the
-new x. Cycle offsets are counted from the cell-file read.
+The lanes work in pairs. A pair takes one cell a cycle, and from the same old r and x one lane
+makes the new r (a = r, b = x) and the other the new x (a = x, b = r). The lone lane of an odd
+lane count makes both outputs in two consecutive cycles. Cycle offsets are counted from the
+cell-file read.
 
 .. list-table::
    :header-rows: 1
@@ -500,20 +502,16 @@ new x. Cycle offsets are counted from the cell-file read.
    * - Cycle
      - Work
    * - 0
-     - the cell-file read port reads r_ij, the xbuf reads x_j
+     - the pair's cell-file read port reads r_ij, the xbuf reads x_j
    * - 1
-     - phase 0 enters the lane (a = r, b = x)
-   * - 2
-     - phase 1 enters the lane (a = x, b = r)
+     - both lanes of the pair take their operands
    * - L + 1
-     - r' is written to the cell file
+     - r' is written to the cell file and x' to the xbuf
    * - L + 2
-     - x' is written to the xbuf
-   * - L + 3
-     - x' can be read by the next column
+     - the cell can be read again, and x' can be read by the next column
 
-Each pair of lanes shares one cell-file read port and one write port, so the cell file has
-ceil(LANES/2) of each.
+Each pair has one cell-file read port and one write port, so the cell file has ceil(LANES/2) of
+each.
 
 Full slot
 ~~~~~~~~~
@@ -574,6 +572,14 @@ placed as follows (the latencies do not change the placement).
    * - 13
      -
      - (5,8) (6,8)
+
+The RTL does not keep this placement as a table. The sequencer issues from two in-order streams,
+one of boundary operations and one of cells, each walking the wavefront slot by slot, and a
+scoreboard holds an issue until its inputs are ready. A cell is read at least L + 2 cycles after
+its previous read, an x made in slot s - 2 is read at least L + 2 cycles after that slot's last
+cell, a step's rotation is used at least B cycles after its boundary operation, and two boundary
+operations of one column and job are at least 7 cycles apart. The table is the placement that
+``model/schedule.py`` checks, and the RTL's measured figures are given under Sizes and margins.
 
 Evaluation
 ~~~~~~~~~~
@@ -693,3 +699,500 @@ Scan uses 12 chains: chains 0 to 10 in the clk domain, balanced, and chain 11 in
 so no chain crosses clocks and no lockup latch is needed. No chain ends on a synchroniser's first
 stage. The scan ports are declared in the RTL with the outputs tied low, and the chains are
 stitched after placement.
+
+Floorplan
+---------
+
+The block is a portrait rectangle whose height is 1.6 times its width, so that each of the two
+west columns holds four channel banks. The die is 190.62 um wide and 305.10 um high. The core is
+inset by 1.08 um on every side and measures 188.46 um by 302.94 um (57,092 um2). The size is set
+in ``flow/config.mk`` from the flow's synthesis of the a0 revision at four lanes (``make synth``),
+for 52% utilisation on the final database, as derived under `Die area`_.
+
+Macros
+~~~~~~
+
+The twelve SRAMs stand in three columns, which ``flow/macro_place.tcl`` finds by master name and
+locks. Each column stacks four 42 um banks with 2 um gaps, 174 um in all, centred in the core
+height between y = 65.57 um and y = 239.62 um, with bank 0 at the bottom. A bank that the pin
+grid would push into a gap is moved up by one track, so a gap can measure 2.016 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 18 12 24
+
+   * - Column
+     - Macros
+     - x (um)
+     - Orientation
+     - Pins face
+   * - west
+     - channel banks 0 to 3
+     - 5.00 to 21.72
+     - MY
+     - east, into the channel
+   * - second from west
+     - channel banks 4 to 7
+     - 42.00 to 58.72
+     - R0
+     - west, into the channel
+   * - east
+     - prefix banks 0 to 3
+     - 180.61 to 189.54
+     - R0
+     - west, towards the lanes
+
+The two channel-bank columns face each other across a 20.28 um channel, which holds the bank
+write registers, the read multiplexer and ``chan_load``. The prefix column stands against the
+east edge of the core.
+
+Placement blockages cover each gap between two banks of a column and the strip between the west
+edge of the core and the first bank column over the height of the column, so that no cell is
+placed there. The strip is 5 um wide from the die edge. Rows stop 2 um short of every macro, and
+row segments narrower than 14 um are dropped because they would get no tap cell.
+
+Units
+~~~~~
+
+Data enters from the west and leaves to the north, and the units are meant to lie along that
+path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Region
+     - Contents
+   * - west channel
+     - channel bank write registers and read multiplexer, ``chan_load``
+   * - centre, west side
+     - ``stacker``
+   * - centre
+     - ``xbuf`` and ``cell_file``, with the lanes around the cell file
+   * - centre, east side
+     - ``boundary`` and ``sequencer``
+   * - north band
+     - ``desc_queue``, ``rate``, ``res_out``
+   * - south band
+     - ``ahb_regs``, crossings, reset synchronisers, clock entry and root gates
+
+No region is fenced. The macro columns and the pins draw each unit to its place, and global
+placement, driven by timing and routability, decides the rest. The table below gives the centre
+of the registers of each unit in the global placement of a0, before timing repair and the clock
+tree. The xbuf lies further west than intended, beside the stacker that fills it, and the cell
+file lies south-east of the lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Unit
+     - x (um)
+     - y (um)
+   * - ``chan_load``
+     - 48
+     - 147
+   * - ``stacker``
+     - 59
+     - 166
+   * - ``xbuf``
+     - 64
+     - 184
+   * - lane pair 0
+     - 115
+     - 141
+   * - lane pair 1
+     - 110
+     - 56
+   * - ``cell_file``
+     - 156
+     - 74
+   * - ``boundary``
+     - 133
+     - 215
+   * - ``sequencer``
+     - 132
+     - 247
+   * - ``rate``
+     - 161
+     - 267
+   * - ``res_out``
+     - 166
+     - 223
+   * - ``desc_queue``
+     - 127
+     - 299
+   * - ``ahb_regs``
+     - 150
+     - 16
+
+Pins
+~~~~
+
+``flow/pin_place.tcl`` assigns each port to an edge by its name, and the pin placer spreads the
+pins along that edge. The east edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 52 16 20
+
+   * - Edge
+     - Ports
+     - Layers
+     - Pins
+   * - west
+     - ``s_ch_*``
+     - M4, M6
+     - 67
+   * - north
+     - ``s_desc_*``, ``m_res_*``
+     - M5, M7
+     - 197
+   * - south
+     - ``s_ahb_*``, ``irq``, ``clk``, ``rst_n``, ``hclk``, ``hresetn``, ``scan_*``
+     - M5, M7
+     - 116
+
+Signal wires stay on M1 to M7. The router uses M2 to M7, and M1 carries only cell pins and rails.
+M8 and M9 carry the supply alone.
+
+Clock tree
+~~~~~~~~~~
+
+The clk tree enters at the south edge, and the five clock gates sit near its root. The SRAM clock
+pins are disconnected before clock tree synthesis (``flow/pre_cts.tcl``), because the tree
+builder would otherwise give the macros a branch of their own, clocked well before their
+registers. Once the tree is built, ``flow/post_cts.tcl`` connects each SRAM to the leaf net that
+clocks most of the registers driving its inputs. The SDC is then read again, so that the port
+budgets count from the built tree, and timing is repaired, hold with 5 ps of margin.
+
+Power grid
+----------
+
+The grid is built by ``flow/pdn.tcl``. Rails on M1 and M2 follow the rows. A mesh of horizontal
+M8 and vertical M9 straps covers the core, and the M9 straps are the block's supply pins. Each
+macro has vertical M5 straps across its M4 supply pins, stacked up to the M8 straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 14 14 28
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch (um)
+     - Position
+   * - M1, M2
+     - rails on the row edges
+     - 0.018
+     - 0.54
+     - follow the rows
+   * - M5
+     - macro straps, within a 2 um halo
+     - 0.12
+     - 2.16
+     - across each macro
+   * - M7
+     - under each M9 strap
+     - 0.544
+     - 21.6
+     - beneath the east edge of each M9 strap
+   * - M8
+     - mesh, horizontal
+     - 1.6
+     - 21.6
+     - VSS at y = 4.08 + 21.6 n, VDD 3.6 above
+   * - M9
+     - mesh, vertical, supply pins
+     - 1.6
+     - 21.6
+     - VSS at x = 4.08 + 21.6 n, VDD 3.6 to the east
+
+VDD and VSS straps of M8 and M9 are 2.0 um apart, which gives nine straps of each net on M9 and
+fourteen on M8. The rails run parallel to M8, so a rail under an M8 strap of the other net has no
+way up through a stack from M9. The M7 strap beneath every M9 strap picks the rails up in the
+column that the M9 stacks take anyway, and joins M8 (``runs/flow-grid.rst``). The stacks from M2
+to M7, and from M7 to M8, use a cut pitch of 0.078 um, and V8 uses 0.114 um, to meet the via
+spacing rules. ``flow/check_supply.tcl`` runs after the grid and again after detailed placement.
+It fails if a supply pin is not on a net of its kind, and runs ``check_power_grid`` on both nets.
+
+Static drop
+~~~~~~~~~~~
+
+The static drop is held to 3% of 0.7 V, that is 21 mV, on each rail. Sign-off feeds each rail at
+points on its M9 straps at a 50 um bump pitch, rather than along the whole strap, so that the
+figure shows the drop that the block adds under real bumps. VDD points lie on the grid
+(25 + 50 i, 25 + 50 j) um and VSS points are offset from them by 25 um in both directions. Each
+point is moved along x to the nearest M9 strap of its net. The die holds 24 VDD points and 18
+VSS points. ``flow/feed_points.tcl`` writes them from the floorplan into the ``[power]`` table of
+``signoff/qrd.toml``, and must be run again whenever the die or the grid moves.
+
+The current comes from the standard-cell power of the sign-off workload and from a fixed figure
+for each SRAM, 3 mW for each 256x64 bank and 2 mW for each 256x34 bank, 32 mW for the twelve. The
+SRAM figures are assumed, because the macros have typical-only views, so the drop is an
+estimate in that part.
+
+Sizes and margins
+-----------------
+
+Bench figures come from ``make bench`` on the RTL as it stands, and synthesis and placement
+figures from the flow's a0 run unless another run is named.
+
+Evaluation throughput
+~~~~~~~~~~~~~~~~~~~~~
+
+An 8-user group has 32 beam rows, each of which updates all 28 cells, and 8 identity rows, of
+which the row of user k updates (8 - k)(9 - k)/2 cells::
+
+    beam rows       32 x 28                         896 cells
+    identity rows   28 + 21 + 15 + 10 + 6 + 3 + 1    84 cells
+    all rows                                        980 cells, 1960 lane cycles
+
+Each cell takes two lane cycles, one for r' and one for x', so four lanes need at least 490
+cycles a group. The slots below the 14-cycle full slot and the 9-cycle floor add the rest of the
+model's figure (see Throughput). Three lanes need at least 1960 / 3 = 654 cycles, above the limit
+of 550, and the bench with ``LANES`` set to 3 measures 672. ``LANES`` is therefore 4.
+
+Extension throughput
+~~~~~~~~~~~~~~~~~~~~
+
+An extension pair on a 7-user prefix reads one word a cycle from the prefix bank::
+
+    beam rows        32 x 7            224 words
+    identity rows    1 + 2 + ... + 7    28 words
+    result words     136 / 34            4 words
+    one job                            256 cycles
+
+The new column of each candidate has 32 + 7 + 1 = 40 boundary operations. With two jobs in
+flight the read port alone sets the pace.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Case, four lanes
+     - Bound
+     - Bench
+     - Limit
+     - Margin
+   * - evaluation, 8 users (``FIGURE group_cycles``)
+     - 490
+     - 509
+     - 550
+     - 41 (7%)
+   * - extension pair, 7-user prefix (``FIGURE pair_cycles``)
+     - 256
+     - 258
+     - 286
+     - 28 (10%)
+
+Both bench figures come from the run ``+test=workload``.
+
+Cell file
+~~~~~~~~~
+
+The cell file holds the upper triangle of an 8-user group without its diagonal, 8 x 7 / 2 = 28
+complex cells of 48 bits. In an extension each of the two candidates of each of the two jobs in
+flight has its own 7 cells, 2 x 2 x 7 = 28 entries, so one size serves both modes. Each lane pair
+reads one cell and writes one cell a cycle, which gives ceil(LANES/2) read ports and as many
+write ports, two of each at four lanes. The entries take 28 x 48 = 1,344 flip-flops and the two
+read registers 96 more, 1,440 in the a0 netlist.
+
+xbuf
+~~~~
+
+Row m writes x_j when it enters the array, in slot m, and its step at column j reads it in slot
+m + 2(j - 1). With the lane write-back a row's x_j is live for 2j slots, and a row enters in
+every slot, so column j holds 2j rows. Each column's depth is that figure rounded up to a power
+of two, so that the low bits of a row's slot number address it. Column 1 also holds the raw rows
+of an extension and keeps 4 entries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 10 10 10 10 10 10
+
+   * - Column j
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - 2j
+     - 2
+     - 4
+     - 6
+     - 8
+     - 10
+     - 12
+     - 14
+     - 16
+   * - Depth
+     - 4
+     - 4
+     - 8
+     - 8
+     - 16
+     - 16
+     - 16
+     - 16
+
+The 88 entries of 48 bits are 4,224 flip-flops. The four extension queues, one for each job and
+candidate, add 4 x 4 x 48 = 768 more, and the CI run's synthesis of the current RTL has 5,152
+flip-flops in ``xbuf`` with its pointers and output registers.
+
+Boundary spacing and lane loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The boundary unit writes R' at the edge that ends cycle t + 10 of an operation issued in cycle t,
+and an operation issued in cycle t' reads R in cycle t' + 7. The unit itself therefore needs
+operations on one column and D set at least 4 cycles apart. The sequencer holds them 7 cycles
+apart, which costs nothing at full size. In an evaluation a column meets one operation a slot, at
+least 9 cycles apart. In an extension of a 7-user prefix each row reads 7 words, so its rows come
+7 cycles apart anyway. Only prefixes shorter than 7 users are slowed by the rule (see
+Throughput).
+
+The lane loop is the cell-file read, the lane and the write::
+
+    read 1 + LANE_LATENCY 4 + write 1 = 6 cycles
+
+A cell is read again at least 6 cycles after its previous read. The column path, from a boundary
+operation to the next column's operation on the x that it produced, is B + L + 3 = 17 cycles,
+which fits in two slots at the 9-cycle floor (18 cycles).
+
+Clock budget
+~~~~~~~~~~~~
+
+A clk path has 1017.25 - 31 = 986.25 ps at SS, with 5% late derate on its cells and wires. A path
+from an SRAM read loses the SRAM clock-to-output of 218 ps, raised by the 10% derate of the
+typical-only view to 239.8 ps, and keeps 746.45 ps for logic, wire and the capturing register's
+setup. An SRAM input must arrive 50 x 1.1 = 55 ps before the clock and be held 55 ps after it.
+The SRAM figures rest on the typical view at every corner and are estimates. An hclk path has
+2500 - 75 = 2425 ps.
+
+The ports keep what the outside leaves, counted from the mean clock arrival at the block's
+registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Interface
+     - Outside (ps)
+     - Inside (ps)
+     - Clock
+   * - channel stream
+     - 460
+     - 526.25
+     - clk
+   * - descriptor stream
+     - 410
+     - 576.25
+     - clk
+   * - result stream
+     - 510
+     - 476.25
+     - clk
+   * - AHB-Lite and ``irq``
+     - 1250
+     - 1175
+     - hclk
+
+Die area
+~~~~~~~~
+
+The die is sized from the a0 synthesis at four lanes (``make synth``), which has 150,572 cells
+and 16,275 flip-flops in 25,425 um2. That area holds the twelve SRAMs at their Liberty area of
+6,966 um2, which leaves 18,459 um2 of standard cells. Every flip-flop becomes a scan flop, 0.073
+um2 larger. The final database adds 15% for timing repair, the clock tree and hold buffers.
+Utilisation counts standard cells and taps without fill, plus the macros at their layout area,
+over the core::
+
+    standard cells                              18,459 um2
+    scan, 16,275 x 0.073                         1,188 um2
+    growth, 15% of 19,647                        2,947 um2
+    SRAMs, 8 x 16.72 x 42 + 4 x 8.93 x 42        7,118 um2
+    total                                       29,712 um2
+    core at 52%                                 57,139 um2
+
+A core of that area at 1.6 to 1 is 189.0 um by 302.4 um. The core set in ``flow/config.mk`` is
+57,092 um2, within 0.1%, and the die adds 1.08 um on every side. At global placement of a0 the
+cells (scan flops included, synthesis buffers removed) fill 18,805 um2, and with taps and macros
+the utilisation is 45.9%. The 15% growth would bring it to about 51%. The figure is checked on the
+final database by ``scripts/utilisation.tcl``, which passes from 50% to 54%.
+
+Clock skew
+~~~~~~~~~~
+
+The skew within clk is held to 80 ps, 7.9% of the period, which a setup path between the two
+extremes of the tree loses in the worst case. SRAM inputs need 55 ps of hold plus 5 ps of
+uncertainty. If an SRAM were clocked up to 80 ps after the registers that drive it, every one of
+its inputs would need that much more delay, which is why each SRAM shares a leaf net with its
+drivers. ``scripts/clock_skew.tcl`` measures the skew over every clk register and SRAM clock pin
+at SS, TT and FF on the routed database. Sign-off also holds register clock pins to 60 ps of
+transition at typical.
+
+Hold buffers
+~~~~~~~~~~~~
+
+Hold buffers must stay under 8% of the standard-cell area, about 1,800 um2 of the 22,594 um2
+expected on the final database. The A0 hold repair keeps 5 ps of margin
+(``HOLD_SLACK_MARGIN``), which is the amount by which B0 raises the hold uncertainty, from 5 to
+10 ps, so a path that A0 repairs also meets B0. ``scripts/hold_buffers.tcl`` measures the share
+on each routed database.
+
+SLVT share
+~~~~~~~~~~
+
+At most 35% of the cells may be SLVT. The a0 synthesis maps 15,369 of its 150,560 standard cells
+to SLVT (10.2%), every flip-flop to LVT and the five clock gates to RVT. 35% of that count is
+52,696 cells, which leaves about 37,000 cells for the SLVT that timing repair adds.
+``scripts/slvt_share.tcl`` counts every cell of the routed database, buffers included.
+
+Idle power
+~~~~~~~~~~
+
+Idle standard-cell power must be at most 15% of the workload's. While the block idles, the root
+gates stop the clock of 79% of the clk registers, and the registers on the ungated clock and on
+hclk keep toggling their clock pins. The split in the a0 netlist is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - Clock
+     - Units
+     - Flip-flops
+   * - gated clk
+     - lanes, ``cell_file``, ``xbuf``, ``boundary``, ``stacker``, ``rate``
+     - 12,756
+   * - ungated clk
+     - ``sequencer`` (2,573), ``res_out``, ``chan_load``, ``desc_queue``, clk side of the
+       crossings, reset synchroniser
+     - 3,333
+   * - hclk
+     - ``ahb_regs``, reset synchroniser
+     - 186
+
+Idle power is therefore mostly the clock power of the 3,333 ungated registers and their branch
+of the tree, together with the leakage of the whole block, and that sum must stay under 15% of
+the workload's standard-cell power. The sequencer holds most of those registers.
+``scripts/idle_power.sh`` measures the ratio at TT from the activity of ``+test=idle`` and
+``+test=workload`` on the final netlist.
+
+Cell count
+~~~~~~~~~~
+
+The requirements expect about 50,000 cells. The flow's synthesis at four lanes gives about three
+times as many, 149,882 cells in the four-lane run of ``runs/synth-sizing.rst`` and 150,572
+in the a0 run that sized the die. The hierarchical synthesis of the first RTL shows where they are:
+the xbuf 49,555 (88 complex x values with their read and write multiplexers), the four lanes
+about 13,300 each, the boundary unit 29,636, the sequencer 19,710, the cell file 11,829 and the
+rate unit 6,012. ASAP7 cells are small and simple, and a 24 by 12 multiplier maps to about 1,500
+cells, so the 24 multipliers of the lanes alone are about 36,000 cells. The count was reduced by
+reworking the xbuf, the sequencer and the boundary unit, never by removing function. Sign-off
+allows the netlist 1.5 times the 100,000 cells of the specification's limits, buffers and ties
+aside, so the count is within its bar but misses the requirements' figure by a factor of three.
+A later synthesis for the CI run gave 133,309 cells, so the die is sized again at RTL freeze.

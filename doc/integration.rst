@@ -1,0 +1,260 @@
+Integration
+===========
+
+``qrd`` is the MU-MIMO group rate evaluator. It scores candidate user groups for the MAC
+scheduler, and one instance serves one 100 MHz carrier. The block is a single flat level named
+``qrd`` in ASAP7, 190.62 um wide and 305.10 um high, and it contains its twelve SRAM macros. Its
+ports, formats and registers are specified in ``doc/interface.rst``, and its floorplan, power
+grid and budgets in ``doc/spec.rst``.
+
+This revision is placed but not routed, and it is not signed off.
+
+Views
+-----
+
+The flow writes its products under ``build/flow/results/asap7/qrd/a0``. The SDC files of the two
+modes are kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 36
+
+   * - View
+     - File
+     - Built by
+   * - GDS
+     - ``6_final.gds``
+     - ``make final``
+   * - DEF
+     - ``6_final.def``
+     - ``make final``
+   * - netlist
+     - ``6_final.v``
+     - ``make final``
+   * - SPEF
+     - ``6_final.spef``, extracted with the kit's rules
+     - ``make final``
+   * - SDC
+     - ``constraints/qrd_func.sdc``, ``constraints/qrd_shift.sdc``
+     - in the repository
+   * - LEF abstract
+     - none yet
+     - no target yet
+   * - Liberty timing model
+     - none yet
+     - no target yet
+   * - pin order
+     - none yet
+     - no target yet
+
+Both SDC files read ``/opt/signoff/sdc.tcl``, the sign-off tool's procedures that count port
+delays from the mean clock arrival at the block's registers. A timing session outside the project
+must have that file or replace each ``at_mean_arrival`` call by ``-clock`` and the clock's name,
+which is what it gives before the clock tree is built.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Clock
+     - Frequency
+     - Period
+     - Uncertainty setup / hold
+     - Port edge
+   * - ``clk``
+     - 983.04 MHz
+     - 1017.25 ps
+     - 31 / 5 ps
+     - south
+   * - ``hclk``
+     - 400 MHz
+     - 2500 ps
+     - 75 / 5 ps
+     - south
+
+``clk`` is eight times the 122.88 MHz sample rate and ``hclk`` is the fabric clock. The two are
+asynchronous, and every path between them ends on a two-stage synchroniser or on data held
+stable by a four-phase handshake. The block builds its own clock trees from the two ports, and
+the five clock gates of clk sit near its root. The insertion delay is not known until the tree
+is built.
+
+Resets
+------
+
+``rst_n`` resets the clk domain and ``hresetn`` the hclk domain. Both are active low and may be
+asserted and released at any time, with no relation to either clock. Each is synchronised by two
+stages in its own domain, and the internal reset ends 2 to 3 cycles of that domain's clock after
+the input rises. A reset must be held for at least four cycles of its own clock, and both may be
+asserted together at power-up.
+
+Two windows matter to the SoC:
+
+* A channel beat or descriptor offered in the 2 to 3 clk cycles after ``rst_n`` falls may be
+  accepted and is then lost with the rest of the engine state.
+* An AHB master must not start a transfer while ``hresetn`` is low. A transfer in the first hclk
+  cycle after ``hresetn`` rises is held with ``s_ahb_hreadyout`` low until the internal reset
+  ends, and is then performed.
+
+``rst_n`` alone clears the engine and drops its jobs and results. ``hresetn`` alone clears the
+registers, and the engine finishes every descriptor it has accepted. ``doc/interface.rst``
+describes both cases in full.
+
+Modes and scan
+--------------
+
+The block has two modes. In ``func`` the input ``scan_en`` must be 0. In ``shift`` ``scan_en``
+is 1, which selects the scan input of every flip-flop and opens every clock gate, and both clocks
+run at 100 MHz. Capture cycles run with ``scan_en`` at 0 and are timed as the functional mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Port
+     - Width
+     - Function
+   * - ``scan_en``
+     - 1
+     - shift enable, also the test enable of every clock gate
+   * - ``scan_in``
+     - 12
+     - chain inputs, bit n feeds chain n
+   * - ``scan_out``
+     - 12
+     - chain outputs, bit n ends chain n
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Chains
+     - Clock
+     - Length in the a0 placement
+   * - 0 to 10
+     - ``clk``
+     - 1,462 or 1,463 flip-flops each
+   * - 11
+     - ``hclk``
+     - 186 flip-flops
+
+No chain crosses clocks, so the chains have no lockup latch. The chains are stitched after global
+placement in location order, and their lengths change with every synthesis. The stitching step
+prints each chain's length and its first and last flip-flop. The ASAP7 scan flip-flop has only
+an inverted output, so a chain of odd length returns its input inverted. Scan ports are timed
+with 400 ps outside in ``func`` and 4000 ps outside in ``shift``, scan chain 11 against hclk and
+the others against clk.
+
+Ports
+-----
+
+Every output is driven by a register. Port delays count from the mean clock arrival at the
+block's registers, and every minimum delay is 0. The constraints drive each input with a
+``BUFx4_ASAP7_75t_R`` and load each output with 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 10 10 20
+
+   * - Interface
+     - Ports
+     - Clock
+     - Edge
+     - Outside delay, in and out
+   * - channel stream
+     - ``s_ch_tvalid``, ``s_ch_tdata``, ``s_ch_tlast``, ``s_ch_tready``
+     - clk
+     - west
+     - 460 ps
+   * - descriptor stream
+     - ``s_desc_tvalid``, ``s_desc_tdata``, ``s_desc_tready``
+     - clk
+     - north
+     - 410 ps
+   * - result stream
+     - ``m_res_tvalid``, ``m_res_tdata``, ``m_res_tlast``, ``m_res_tready``
+     - clk
+     - north
+     - 510 ps
+   * - AHB-Lite slave
+     - ``s_ahb_*``, ``irq``
+     - hclk
+     - south
+     - 1250 ps
+   * - clocks, resets, scan
+     - ``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``scan_*``
+     -
+     - south
+     -
+
+The reverse handshake of each stream takes its interface's figure. The west and east edges use
+M4 and M6 for pins, and the north and south edges M5 and M7. The east edge has no pins. Signal
+routing inside the block stays on M1 to M7, and M8 and M9 carry only its supply.
+
+Supplies
+--------
+
+The block has one supply pair, VDD and VSS, at 0.7 V nominal and 0.63 V at the slow corner. Its
+supply pins are the vertical M9 straps, 1.6 um wide and running the height of the core, nine of
+each net at a 21.6 um pitch. VSS straps are centred at x = 4.08 + 21.6 n um and VDD straps at
+x = 7.68 + 21.6 n um (n = 0 to 8), measured from the block's lower left corner.
+
+The block's static drop is analysed with each rail fed at points on a 50 um bump pitch.
+VDD points lie on the grid (25 + 50 i, 25 + 50 j) um, VSS points are offset from them by 25 um in
+both directions, and each point is moved along x to the nearest M9 strap of its net. The SoC must
+connect its bumps, or its own grid, to the block's M9 straps at that pitch or closer. A sparser
+connection gives a larger drop than the block's figure.
+
+Within the block the static drop is limited to 3% of the supply, 21 mV on each rail. The SoC's
+own drop from its bumps to the M9 straps adds to it, so the SoC's budget must leave the block its
+3%.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Part
+     - Figure
+     - Basis
+   * - channel banks, 8
+     - 3 mW each
+     - assumed, typical-only SRAM views
+   * - prefix banks, 4
+     - 2 mW each
+     - assumed, typical-only SRAM views
+   * - SRAMs in all
+     - 32 mW
+     - estimate
+   * - standard cells, workload
+     - not measured
+     - sign-off power check on the routed database
+   * - standard cells, idle
+     - at most 15% of the workload figure
+     - target, not measured
+
+The standard-cell power will be measured on the final netlist with the activity of the
+testbench's sustained workload. Until then the block's power is known only for its SRAMs, and
+that figure is an estimate.
+
+Open items
+----------
+
+This revision is placed but not routed. The items below are therefore not yet checked, and the
+block is not signed off:
+
+* the clock tree, its skew (80 ps) and its insertion delay
+* routing, extraction and timing at every corner with parasitics
+* static drop, DRC and LVS
+* hold buffers (under 8% of the cell area), SLVT share (at most 35%) and idle power (at most 15%)
+* the scan shift simulation on the final netlist
+* the B0 revision (hold uncertainty 10 ps, data transition 180 ps), which has no script yet
+* make targets for the LEF abstract, the Liberty models and the pin order
+
+The synthesised netlist has about 150,000 cells, three times the 50,000 of the requirements.
+The die size given here follows that count and will change when the block is sized again at RTL
+freeze.
