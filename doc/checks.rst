@@ -1,0 +1,206 @@
+Project checks
+==============
+
+``qrd`` is signed off by the ``signoff`` command with ``signoff/qrd.toml``. A few targets of the
+specification are outside what that command measures, and each of them is held by a short script
+in ``scripts/``. Every script prints one line ``FIGURE name value`` and, as its last line,
+``CHECK PASS name`` or ``CHECK FAIL name: reason``. It exits with 0 only on a pass. A missing
+input, a tool that stops or a report line that cannot be read is a failure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 16 24
+
+   * - Check
+     - Measures
+     - Limit
+     - Input
+   * - ``xcheck``
+     - samples of a control output that are unknown after a reset has acted, in a four-state
+       simulation
+     - 0
+     - RTL (optionally the final netlist)
+   * - ``scan_shift``
+     - chains that do not pass a pattern from ``scan_in`` to ``scan_out`` in shift mode
+     - 0 of 12
+     - final netlist and the chain report
+   * - ``utilisation``
+     - standard cells and taps plus macros, over the core area
+     - 50% to 54%
+     - any database, normally the final one
+   * - ``clock_skew``
+     - spread of clk arrival over the clk register and SRAM clock pins, at SS, TT and FF
+     - 80 ps
+     - routed database
+   * - ``hold_buffers``
+     - area of hold buffers over the standard-cell area
+     - under 8%
+     - routed database
+   * - ``slvt_share``
+     - SLVT cells over all standard cells, by count
+     - 35%
+     - routed database
+   * - ``idle_power``
+     - standard-cell power while idle, over that of the workload, at TT
+     - 15%
+     - final netlist and routed database
+
+Commands
+--------
+
+The scripts run from the project's root. ``RESULTS`` and ``LOGS`` stand for the flow's result and
+log folders of the revision (``build/flow/results/asap7/qrd/a0`` and the matching ``logs``).
+
+.. code-block:: sh
+
+   scripts/xcheck.sh
+   scripts/scan_shift.sh $RESULTS/6_final.v $LOGS/3_3_place_gp.log
+   DATABASE=$RESULTS/6_final.odb openroad -no_init -no_splash -exit scripts/utilisation.tcl
+   DATABASE=$RESULTS/6_final.odb SDC=constraints/qrd_func.sdc \
+     openroad -no_init -no_splash -exit scripts/clock_skew.tcl
+   DATABASE=$RESULTS/6_final.odb openroad -no_init -no_splash -exit scripts/hold_buffers.tcl
+   DATABASE=$RESULTS/6_final.odb openroad -no_init -no_splash -exit scripts/slvt_share.tcl
+   scripts/idle_power.sh $RESULTS/6_final.v $RESULTS/6_final.odb
+
+Products and logs go to ``build/checks/``. ``idle_power.sh`` gives Verilator and OpenROAD the
+number of threads in ``THREADS`` (3 by default).
+
+Four-state reset check
+----------------------
+
+Icarus simulates ``qrd`` from a state in which every register is unknown, with every input idle
+and defined and a single AHB slave (``s_ahb_hready`` high). Both resets are asserted together,
+then ``rst_n`` alone, then ``hresetn`` alone, then both again, each for at least 16 cycles of its
+clock with 300 clk cycles between them. From the fourth clock edge of a domain's first reset on,
+its control outputs are sampled on every falling edge of its clock and must never be unknown:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Outputs
+   * - clk
+     - ``s_ch_tready``, ``s_desc_tready``, ``m_res_tvalid``, ``m_res_tlast``, ``scan_out``
+   * - hclk
+     - ``s_ahb_hreadyout``, ``s_ahb_hresp``, ``irq``
+
+Icarus cannot elaborate some SystemVerilog forms of the RTL (struct members as array indices in
+``sequencer``), so the files listed in ``design.json`` are read by the slang front end of Yosys,
+which synthesis also uses, and written back as word-level Verilog after ``proc`` and ``memory
+-nomap``, with no optimisation. An unassigned branch keeps its X, and a multiplexer with an
+unknown select gives X wherever its inputs differ.
+
+The testbench is ``scripts/xcheck_tb.sv``. With ``--netlist FILE`` the final netlist is simulated
+in the same way, except that ``scan_out`` is not judged there. In the netlist each ``scan_out`` bit
+is the last flop of its chain, which need not have a reset.
+
+Scan shift
+----------
+
+The final netlist is simulated in Icarus with ``scan_en`` at 1, both resets released and both
+clocks at 100 MHz in phase. A different pseudo-random stream enters each ``scan_in`` bit for the
+length of the longest chain plus 64 cycles. Chain lengths are read from the lines ``scan chain N:
+M flops`` that the stitching step writes to its log. A chain passes when, over the last 64 cycles,
+``scan_out`` shows its stream delayed by exactly the chain's length. Every SDFH flop has only a QN
+output and inverts the bit, so a chain of odd length returns the stream inverted. A chain that
+fails is searched for the delay and polarity at which its stream does come out.
+
+Cell and SRAM models
+~~~~~~~~~~~~~~~~~~~~
+
+Both simulations read the kit's Verilog models from the platform through
+``scripts/sim_models.py``, which writes a copy under ``build/checks/`` with these changes:
+
+* The specify blocks are dropped, because Icarus and Yosys reject them, and the ``delayed_*``
+  nets of their timing checks are tied to the inputs.
+* The L and SL cells get copies of the RVT models, since only those ship.
+* A write to a fakeram replaces the word. The kit's model ORs it into the old word.
+* Flop outputs get a 10 ps delay, so that a flop behind more clock buffers than its neighbour
+  cannot take the neighbour's new value in a zero-delay simulation.
+
+Utilisation
+-----------
+
+Utilisation is the area of the standard cells, taps included, plus the macros, over the core area.
+Fill and decap cells (both LEF class CORE SPACER in ASAP7) are not counted. The floorplan target is
+52%, and the check passes from 50% to 54%.
+
+Clock skew
+----------
+
+Parasitics are extracted from the routed database with the platform's rules, which serve every
+corner, and the SDC of the functional mode is read with propagated clocks. The sinks are every
+register clock pin of clk, which must take in the clock pins of all 12 SRAMs. At each corner (SS,
+TT, FF) the skew is the latest arrival less the earliest, from ``report_clock_latency`` with
+internal latency. The OCV derates of the SDC are removed for this figure, because sign-off applies
+them in its slack checks. The SRAM pins load the tree with the capacitance of their typical-only
+view at every corner, so their share of the SS and FF figures is an estimate.
+
+Hold buffers
+------------
+
+``repair_timing`` names every hold buffer that it inserts ``holdN``. Their area is taken over the
+area of all standard cells, taps, fill and decap aside. The figure counts only those names, so a
+hold buffer that a later script inserts under another name must follow that pattern.
+
+SLVT share
+----------
+
+Every standard cell counts once, clock-tree, repair and hold buffers included. Macros, taps, fill
+and decap are not counted. The figure is the share of cells whose master ends in
+``_ASAP7_75t_SL``.
+
+Idle power
+----------
+
+``tb/qrd_tb.sv`` runs on the final netlist in Verilator, with cell models that Yosys writes from
+the TT Liberty files and a latch model of the ICG cells. A harness outside the testbench
+(``scripts/saif_main.cpp``) writes the activity from time 0 to a given time as a SAIF file. The
+idle window lies between the ``FIGURE idle_start_ns`` and ``FIGURE idle_end_ns`` lines of
+``+test=idle``. Verilator's SAIF writer counts from time 0 wherever it is opened, so the window is
+taken as the difference of a run traced to its end and one traced to its start
+(``scripts/saif_window.py``). The workload is the whole of ``+test=workload``. Both runs must end
+with ``BENCH PASS``. Only the ports of the cells and SRAMs are traced, which is where OpenSTA
+takes pin activity from. Nets named by synthesis begin with an underscore and are traced only with
+``--trace-underscore``.
+
+OpenROAD reads the routed database with extracted parasitics and the TT Liberty files, annotates
+each SAIF file in turn under ``qrd_tb/dut`` and reports power. Standard-cell power is the total
+less the SRAMs and pads. Each run must give the activity of at least 95% of the pins, and both
+the same pins.
+
+Failing inputs
+--------------
+
+Each check must reject an input kept in ``tests/cases/checks/``. The Tcl scripts there read
+``DATABASE`` and write an edited copy to ``OUTPUT``, on which the check is then run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Check
+     - Input
+     - Failure
+   * - ``xcheck``
+     - ``unreset.json``, a stand-in ``qrd`` whose ``irq`` register has no reset
+     - ``irq`` unknown
+   * - ``scan_shift``
+     - ``scan_broken.v`` with ``scan_broken_chains.log``: chain 4 skips a flop, chain 7 has an
+       extra inverter
+     - chains 4 and 7
+   * - ``utilisation``
+     - ``overfill.tcl`` adds buffers worth 10% of the core area
+     - above 54%
+   * - ``clock_skew``
+     - ``early_sram.tcl`` moves one SRAM's clock pin to the clock root net
+     - above 80 ps
+   * - ``hold_buffers``
+     - ``hold_flood.tcl`` adds ``holdN`` buffers worth 10% of the cell area
+     - 8% or more
+   * - ``slvt_share``
+     - ``all_slvt.tcl`` moves every LVT and RVT cell to SLVT
+     - above 35%
+   * - ``idle_power``
+     - ``open_clock_gates.sed`` ties the enable of every clock gate high in a copy of the netlist
+     - above 15%
