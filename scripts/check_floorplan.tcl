@@ -281,16 +281,28 @@ proc driver_of {net} {
   return NULL
 }
 
+# clock nets are shared by thousands of flops, so each is traced once
+set clock_of_net {}
 proc clock_of {inst} {
-  set block [ord::get_db_block]
+  global clock_of_net
   set net [[$inst findITerm CLK] getNet]
+  set seen {}
   while {$net ne "NULL"} {
+    if {[dict exists $clock_of_net [$net getName]]} {
+      set clock [dict get $clock_of_net [$net getName]]
+      break
+    }
+    lappend seen [$net getName]
+    set clock ""
     foreach bterm [$net getBTerms] {
-      return [$bterm getName]
+      set clock [$bterm getName]
+    }
+    if {$clock ne ""} {
+      break
     }
     set driver [driver_of $net]
     if {$driver eq "NULL"} {
-      return ""
+      break
     }
     set gate [$driver getInst]
     set net NULL
@@ -300,7 +312,10 @@ proc clock_of {inst} {
       }
     }
   }
-  return ""
+  foreach name $seen {
+    dict set clock_of_net $name $clock
+  }
+  return $clock
 }
 
 proc data_source {inst} {

@@ -1,0 +1,151 @@
+SHELL := /bin/bash
+.ONESHELL:
+.SHELLFLAGS := -eo pipefail -c
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_VARIANT ?= a0
+NUM_CORES ?= 8
+FLOW_WORK := $(CURDIR)/build/flow
+RESULTS = $(FLOW_WORK)/results/asap7/qrd/$(FLOW_VARIANT)
+LOGS = $(FLOW_WORK)/logs/asap7/qrd/$(FLOW_VARIANT)
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command line. DFFHQx4 has no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS_COMMAND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+ORFS = $(ORFS_COMMAND) FLOW_VARIANT=$(FLOW_VARIANT) $(FLOW_OPTIONS)
+
+.PHONY: all synth floorplan place cts route final stale lanes flow-checks early check-floorplan ci ci-signoff \
+	signoff model bench mutants coverage xcheck docs clean-flow
+
+all: final
+
+# flow stages, each restarted only where its inputs changed
+stale:
+	flow/stages.sh check $(RESULTS) "$(DONT_USE)"
+
+synth: stale
+	$(ORFS) synth
+	flow/stages.sh record $(RESULTS) "$(DONT_USE)"
+
+floorplan: stale
+	$(ORFS) floorplan
+	flow/stages.sh record $(RESULTS) "$(DONT_USE)"
+
+place: stale
+	$(ORFS) place
+	flow/stages.sh record $(RESULTS) "$(DONT_USE)"
+
+cts: stale
+	$(ORFS) cts
+	flow/stages.sh record $(RESULTS) "$(DONT_USE)"
+
+route: stale
+	$(ORFS) route
+	flow/stages.sh record $(RESULTS) "$(DONT_USE)"
+
+final: stale
+	$(ORFS) finish
+	flow/stages.sh record $(RESULTS) "$(DONT_USE)"
+
+# cell count at each accepted lane count, the parameter set on the synthesis command line (make -j3 lanes)
+LANE_COUNTS = 3 4 5
+
+lanes: $(addprefix lanes-,$(LANE_COUNTS))
+	for lanes in $(LANE_COUNTS); do
+	  echo "LANES $$lanes: $$(grep -m1 -E '^ +[0-9]+ .*cells$$' $(FLOW_WORK)/reports/asap7/qrd/lanes$$lanes/synth_stat.txt)"
+	done
+
+lanes-%:
+	$(ORFS_COMMAND) FLOW_VARIANT=lanes$* VERILOG_TOP_PARAMS="LANES $*" $(FLOW_WORK)/results/asap7/qrd/lanes$*/1_2_yosys.v
+
+# the flow through global placement, with the constraints held to the netlist
+flow-checks:
+	if [ -n "$(SYNTH_CACHE)" ]; then
+	  flow/stages.sh seed $(RESULTS) "$(DONT_USE)" $(SYNTH_CACHE)
+	fi
+	flow/stages.sh check $(RESULTS) "$(DONT_USE)"
+	$(ORFS) 3_3_place_gp
+	flow/stages.sh record $(RESULTS) "$(DONT_USE)"
+	ls $(LOGS)/1_synth.log $(LOGS)/2_1_floorplan.log > /dev/null
+	if grep -HE "^\[WARNING STA-[0-9]+\] [a-z ]+'[^']*' (clock )?not found" $(LOGS)/1_synth.log $(LOGS)/2_1_floorplan.log; then
+	  echo "the constraints name objects that the netlist does not have"
+	  exit 1
+	fi
+
+early: flow-checks
+	signoff run signoff/qrd.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff-early
+
+check-floorplan: flow-checks
+	MIN_ROUTING_LAYER=$$($(ORFS) print-MIN_ROUTING_LAYER | sed 's/^[^:]*: *//')
+	MAX_ROUTING_LAYER=$$($(ORFS) print-MAX_ROUTING_LAYER | sed 's/^[^:]*: *//')
+	export MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+	DATABASE=$(RESULTS)/3_3_place_gp.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	if DATABASE=$(RESULTS)/3_3_place_gp.odb CASE=tests/cases/floorplan_bad.tcl \
+	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > build/flow/check_floorplan_bad.log; then
+	  echo "the floorplan check passed a database with a turned bank, a moved pin and a broken chain"
+	  exit 1
+	fi
+	grep "^FAIL" build/flow/check_floorplan_bad.log
+
+# sign-off of the routed A0 database
+signoff: final
+	signoff run signoff/qrd.toml --out build/signoff-a0
+
+# reference model: regenerate the scenario vectors, replay them, check the planned schedule
+model:
+	python3 model/gen_cases.py
+	python3 model/qrd_model.py $$(dirname $$(ls tests/cases/*/counts.hex))
+	python3 model/schedule.py
+	git diff --exit-code --stat tests/cases
+
+bench:
+	signoff run signoff/qrd.toml --only lock,design,bench --out build/signoff-bench
+
+mutants:
+	signoff run signoff/qrd.toml --only mutants --out build/signoff-mutants
+
+coverage:
+	signoff run signoff/qrd.toml --only coverage --out build/signoff-coverage
+
+# four-state reset simulation of the RTL, and the same check seen to fail on an unreset register
+xcheck:
+	scripts/xcheck.sh
+	if scripts/xcheck.sh tests/cases/checks/unreset.json > build/xcheck_bad.log 2>&1; then
+	  echo "the four-state check passed a design with an unreset control register"
+	  exit 1
+	fi
+
+docs:
+	for file in doc/*.rst runs/*.rst; do
+	  python3 -m docutils --halt=warning $$file > /dev/null
+	done
+
+ci-signoff:
+	signoff run signoff/qrd.toml --only lock,design,bench,mutants --out build/signoff-ci
+
+# CI places its own variant without timing- and routability-driven global placement, which none of its
+# checks needs, and runs the sign-off of the RTL beside the flow.
+CI_OPTIONS = FLOW_VARIANT=ci FLOW_OPTIONS="GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0"
+
+ci:
+	mkdir -p build
+	$(MAKE) --no-print-directory ci-signoff > build/ci-signoff.log 2>&1 &
+	signoff_job=$$!
+	failed=0
+	for step in flow-checks early check-floorplan xcheck; do
+	  if ! $(MAKE) --no-print-directory $(CI_OPTIONS) $$step; then
+	    failed=$$((failed + 1))
+	    echo "make $$step failed"
+	  fi
+	done
+	if ! wait $$signoff_job; then
+	  failed=$$((failed + 1))
+	  echo "make ci-signoff failed"
+	fi
+	cat build/ci-signoff.log
+	echo "$$failed steps failed"
+	[ $$failed -eq 0 ]
+
+clean-flow:
+	rm -rf $(FLOW_WORK)/*/asap7/qrd/$(FLOW_VARIANT)

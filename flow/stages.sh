@@ -1,0 +1,89 @@
+#!/bin/bash
+# A stage database stays only while the hash of its inputs, chained through the stages before it,
+# matches the one stored beside it. Kept outputs are touched in stage order, so that make, which
+# judges by dates, sees them as up to date in a fresh checkout.
+set -euo pipefail
+action=$1
+results=$2
+dont_use=$3
+cache=${4:-}
+cd "$(dirname "$0")/.."
+
+rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+stages=(
+  "1_synth|design.json $rtl constraints/qrd_func.sdc|clock_period.txt 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc"
+  "2_1_floorplan|flow/config.mk flow/scan_swap.tcl|2_1_floorplan.odb 2_1_floorplan.sdc"
+  "2_2_floorplan_macro|flow/macro_place.tcl|2_2_floorplan_macro.odb"
+  "2_3_floorplan_tapcell|flow/tapcell.tcl|2_3_floorplan_tapcell.odb"
+  "2_4_floorplan_pdn|flow/pdn.tcl flow/check_supply.tcl|2_4_floorplan_pdn.odb 2_floorplan.odb 2_floorplan.sdc"
+  "3_1_place_gp_skip_io||3_1_place_gp_skip_io.odb"
+  "3_2_place_iop|flow/pin_place.tcl|3_2_place_iop.odb"
+  "3_3_place_gp|flow/scan_stitch.tcl flow/check_timing.tcl|3_3_place_gp.odb"
+  "3_4_place_resized||3_4_place_resized.odb"
+  "3_5_place_dp|flow/report_placed.tcl|3_5_place_dp.odb 3_place.odb 3_place.sdc"
+  "4_1_cts|flow/pre_cts.tcl flow/post_cts.tcl|4_1_cts.odb 4_cts.odb 4_cts.sdc"
+)
+
+chain=""
+stale=0
+for stage in "${stages[@]}"; do
+  IFS='|' read -r name inputs outputs <<< "$stage"
+  chain=$( (
+    echo "$chain"
+    for input in $inputs; do
+      sha256sum "$input"
+    done
+    # synthesis also reads its own part of the configuration and the cells kept from it
+    if [ "$name" = 1_synth ]; then
+      echo "$dont_use"
+      sed -n '/^# synthesis/,/^# floorplan/p' flow/config.mk
+    fi
+  ) | sha256sum | cut -d' ' -f1)
+  stored=$results/$name.inputs
+  # a synthesis of the same inputs in another variant is copied rather than run again
+  if [ "$action" = seed ]; then
+    if [ "$name" = 1_synth ] && [ -f "$cache/$name.inputs" ] && [ "$(cat "$cache/$name.inputs")" = "$chain" ] \
+        && [ "$(cat "$stored" 2> /dev/null)" != "$chain" ]; then
+      mkdir -p "$results"
+      for output in $outputs; do
+        cp "$cache/$output" "$results/$output"
+      done
+      mkdir -p "${results/\/results\///logs/}"
+      cp "${cache/\/results\///logs/}"/1_*.log "${results/\/results\///logs/}"
+      echo "$chain" > "$stored"
+      echo "synthesis taken from $cache"
+    fi
+    break
+  fi
+  # a stage is recorded with the inputs it had when the run began, not with later edits
+  if [ "$action" = record ]; then
+    if [ -f "$results/${outputs##* }" ] && [ ! -f "$stored" ]; then
+      if [ -f "$stored.pending" ]; then
+        mv "$stored.pending" "$stored"
+      else
+        echo "$chain" > "$stored"
+      fi
+    fi
+    continue
+  fi
+  if ((stale)) || [ ! -f "$stored" ] || [ "$(cat "$stored")" != "$chain" ]; then
+    if ((!stale)) && [ -f "$stored" ]; then
+      echo "inputs of $name changed, rebuilding from there"
+    fi
+    stale=1
+    for output in $outputs; do
+      rm -f "$results/$output"
+    done
+    rm -f "$stored"
+    mkdir -p "$results"
+    echo "$chain" > "$stored.pending"
+    continue
+  fi
+  for output in $outputs; do
+    if [ -f "$results/$output" ]; then
+      touch "$results/$output"
+      sleep 0.01
+    fi
+  done
+done

@@ -1,0 +1,3 @@
+# row segments narrower than 14 um would get no tap, so they are dropped (the west strip beside the channel banks)
+tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) -halo_width_y $::env(MACRO_ROWS_HALO_Y) -row_min_width 14
