@@ -1,0 +1,71 @@
+Runs
+====
+
+Each run named here has a record in this folder. Slack is at the slow corner (SS, 5% derate,
+31 ps uncertainty, scan flops and clock gates in), with estimated wires and ideal clocks, since no
+run has reached the clock tree. Hold is the worst hold slack with ideal clocks. Area is the
+standard-cell area of the synthesised netlist with the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - probe
+     - first integration
+     - placement
+     - -443.3
+     - -1695.6
+     - -3.5
+     - not routed
+     - not routed
+     - 27,069
+     - ``flow-first-placement.rst``
+   * - lanes3, lanes4, lanes5
+     - boundary rework
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 23,973 / 25,340 / 27,386
+     - ``synth-sizing.rst``
+   * - a0
+     - 12:07
+     - placement
+     - -290.5
+     - -412.3
+     - -0.5
+     - not routed
+     - not routed
+     - 25,424
+     - ``flow-a0-placement.rst``
+   * - place-750
+     - 8c06bbb
+     - placement and setup repair
+     - -71.1
+     - -0.076
+     - 24.5
+     - not routed
+     - not routed
+     - 23,599
+     - ``place-abc750.rst``
+   * - final
+     - 8c06bbb
+     - placement and setup repair
+     - -8.4
+     - -0.012
+     - 0.9
+     - not routed
+     - not routed
+     - 23,599
+     - ``final-placement.rst``

@@ -1,0 +1,81 @@
+# Geirrod-QRD: MU-MIMO group rate evaluator
+
+`qrd` scores candidate MU-MIMO user groups for a MAC scheduler. For a group of up to eight users
+of one subband it reduces the stacked channel and noise matrix to its triangular factor with a
+row-updating complex Givens array, and returns each layer's SINR and the group's sum rate. A
+stored partial group (a prefix) can be extended by one or two candidate users in about half the
+time of a full evaluation. The block runs at 983.04 MHz on ASAP7 with 8 channel banks and 4
+prefix banks of SRAM, a 64-bit channel stream, a 64-bit descriptor stream, a 128-bit result
+stream and an AHB-Lite register port on a 400 MHz fabric clock. It is implemented flat, so flat
+timing is the level's own timing.
+
+![placed layout](runs/layout.png)
+
+The placed design of run `final` (184.4 x 295.04 um): channel banks in the two west columns,
+prefix banks on the east edge, xbuf (orange) and stacker (green) west of the lanes (red flops,
+pink logic), the cell file (light pink) south-east, the boundary unit (blue), sequencer (purple)
+and rate unit (brown) east and north, the interfaces (cyan) at the north and south edges.
+
+## Targets and results
+
+The figures come from commit 8c06bbb (RTL) with the flow of the commit that added this file.
+Placed figures use estimated wires and ideal clocks, since the clock tree is not built yet.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| clk setup at SS, placed (5% OCV, 31 ps) | WNS no worse than -51 ps at placement | -8.4 ps, TNS -11.7 ps | `final` (runs/final-placement.rst) |
+| 8-user evaluation, steady state | at most 550 cycles | 509 cycles | bench `+test=workload` |
+| two-candidate extension of a 7-user prefix | at most 286 cycles | 258 cycles | bench `+test=workload` |
+| testbench against the model | every run passes | 12 of 12 runs, 8.9 s | `make bench` |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `make mutants` |
+| coverage | 90% of lines and branches | 99.5% of lines, 98.5% of branches | `make coverage` |
+| cells | about 50,000 | 132,660 at LANES 4 | `place-750` synthesis (runs/synth-sizing.rst) |
+| utilisation | 52% on the final database | 46.7% placed, before tree and hold repair | `final` |
+| SLVT share | at most 35% | 5.9% placed | `final` |
+| constraints, taps (`signoff --early`) | pass | pass in func and shift | `final` |
+| skew within clk, hold buffers, idle power, static IR drop, transitions, hold at FF | 80 ps, 8%, 15%, 3%, 250/150 ps | not run: need the clock tree and routing | |
+| DRC, LVS, sign-off | SIGNOFF PASS | not run: not routed | |
+
+## State
+
+Closed: the specification, the reference model, the full-size RTL at its throughput, the
+testbench with mutants and coverage, the constraints of both modes, and placement on the designed
+floorplan within the placed timing target.
+
+Open: the clock tree, routing, GDS and the whole sign-off, every check listed in
+`signoff/pending` with its figure, the hand-off views, and the B0 revision. The design is not
+signed off. The design is about 2.7 times the requirements' 50,000 cells at every lane count
+(runs/synth-sizing.rst). Four lanes are kept because three cannot meet the 550-cycle limit.
+
+## Building
+
+The project needs the installed EDA tools (OpenROAD, Yosys with read_slang, Verilator, Icarus,
+KLayout, and OpenROAD-flow-scripts at `$FLOW_HOME` with its ASAP7 platform) and the sign-off
+command `signoff`, which is the project's sign-off: only `SIGNOFF PASS` from it signs the design
+off. The project's own checks (`scripts/`, described in `doc/checks.rst`) cover the targets that
+`signoff` does not measure.
+
+The test command is `make ci`, which `.ci/run` calls after installing what a fresh machine
+lacks. It runs `signoff run --only lock,design,bench,mutants` beside the flow through global
+placement (which stops on a constraint that matches nothing, an unconstrained endpoint, an illegal
+macro or an unconnected supply), then `signoff run --early` on the placed database, the floorplan
+and scan check, and the four-state reset simulation. It takes about 46 minutes on a fresh machine,
+most of it synthesis and global placement.
+
+| Command | What it does |
+|---|---|
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow by stage; each stage saves its database under `build/flow` and is rebuilt only when the content of its inputs changes |
+| `make bench`, `make mutants`, `make coverage` | the testbench, mutation and coverage runs through `signoff` |
+| `make model` | regenerates the scenario vectors from the reference model, replays them and checks the planned schedule |
+| `make lanes` | the cell count at LANES 3, 4 and 5 |
+| `make xcheck`, `make docs` | the four-state reset simulation, and a check of the documents |
+| `make signoff` | the whole sign-off of the routed database |
+
+## Documents
+
+- `doc/spec.rst`: the specification, with the arithmetic, the schedule, the units, memories,
+  clocking, floorplan, power grid and the derived sizes and margins.
+- `doc/interface.rst`: ports, formats, register map and ordering rules.
+- `doc/design_review.rst`: the review findings and the tests that cover them.
+- `doc/integration.rst`: notes for chip integration.
+- `runs/`: the table of runs (`runs/runs.rst`) and a record of each run that decided something.
