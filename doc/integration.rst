@@ -3,7 +3,7 @@ Integration
 
 ``qrd`` is the MU-MIMO group rate evaluator. It scores candidate user groups for the MAC
 scheduler, and one instance serves one 100 MHz carrier. The block is a single flat level named
-``qrd`` in ASAP7, 190.62 um wide and 305.10 um high, and it contains its twelve SRAM macros. Its
+``qrd`` in ASAP7, 184.40 um wide and 295.04 um high, and it contains its twelve SRAM macros. Its
 ports, formats and registers are specified in ``doc/interface.rst``, and its floorplan, power
 grid and budgets in ``doc/spec.rst``.
 

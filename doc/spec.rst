@@ -704,10 +704,10 @@ Floorplan
 ---------
 
 The block is a portrait rectangle whose height is 1.6 times its width, so that each of the two
-west columns holds four channel banks. The die is 190.62 um wide and 305.10 um high. The core is
-inset by 1.08 um on every side and measures 188.46 um by 302.94 um (57,092 um2). The size is set
-in ``flow/config.mk`` from the flow's synthesis of the a0 revision at four lanes (``make synth``),
-for 52% utilisation on the final database, as derived under `Die area`_.
+west columns holds four channel banks. The die is 184.40 um wide and 295.04 um high. The core is
+inset by 1.08 um on every side and measures 182.24 um by 292.88 um (53,375 um2). The size is set
+in ``flow/config.mk`` from the synthesis of the frozen RTL at four lanes, for 52% utilisation on
+the final database, as derived under `Die area`_.
 
 Macros
 ~~~~~~
@@ -1103,25 +1103,29 @@ registers.
 Die area
 ~~~~~~~~
 
-The die is sized from the a0 synthesis at four lanes (``make synth``), which has 150,572 cells
-and 16,275 flip-flops in 25,425 um2. That area holds the twelve SRAMs at their Liberty area of
-6,966 um2, which leaves 18,459 um2 of standard cells. Every flip-flop becomes a scan flop, 0.073
-um2 larger. The final database adds 15% for timing repair, the clock tree and hold buffers.
-Utilisation counts standard cells and taps without fill, plus the macros at their layout area,
-over the core::
+The die is sized from the synthesis of the frozen RTL at four lanes (run ``place-750``, the same
+netlist as run ``final``), which has 132,660 cells and 16,624 flip-flops in 23,599 um2. That area
+holds the twelve SRAMs at their Liberty area of 6,964 um2, which leaves 16,635 um2 of standard
+cells. Every flip-flop becomes a scan flop, 0.073 um2 larger. The final database adds 15% for
+timing repair, the clock tree and hold buffers. Utilisation counts standard cells and taps without
+fill, plus the macros at their layout area, over the core::
 
-    standard cells                              18,459 um2
-    scan, 16,275 x 0.073                         1,188 um2
-    growth, 15% of 19,647                        2,947 um2
+    standard cells                              16,635 um2
+    scan, 16,624 x 0.073                         1,214 um2
+    growth, 15% of 17,849                        2,677 um2
     SRAMs, 8 x 16.72 x 42 + 4 x 8.93 x 42        7,118 um2
-    total                                       29,712 um2
-    core at 52%                                 57,139 um2
+    total                                       27,644 um2
+    core at 52%                                 53,162 um2
 
-A core of that area at 1.6 to 1 is 189.0 um by 302.4 um. The core set in ``flow/config.mk`` is
-57,092 um2, within 0.1%, and the die adds 1.08 um on every side. At global placement of a0 the
-cells (scan flops included, synthesis buffers removed) fill 18,805 um2, and with taps and macros
-the utilisation is 45.9%. The 15% growth would bring it to about 51%. The figure is checked on the
-final database by ``scripts/utilisation.tcl``, which passes from 50% to 54%.
+A core of that area at 1.6 to 1 is 182.3 um by 291.7 um. The die set in ``flow/config.mk`` is
+184.40 um by 295.04 um (1.6 to 1), whose core of 53,375 um2 lies within 0.4% of the figure. After
+placement and setup repair of run ``final`` the cells (scan flops included) fill 17,604 um2, and
+with taps and macros the utilisation is 46.7%. The 15% growth would bring it to about 52%. The
+figure is checked on the final database by ``scripts/utilisation.tcl``, which passes from 50% to
+54%.
+
+The first placements (runs ``probe`` and ``a0``) used larger dies, sized from the larger netlists
+of the RTL before the lane and xbuf rework.
 
 Clock skew
 ~~~~~~~~~~
@@ -1185,14 +1189,14 @@ the workload's standard-cell power. The sequencer holds most of those registers.
 Cell count
 ~~~~~~~~~~
 
-The requirements expect about 50,000 cells. The flow's synthesis at four lanes gives about three
-times as many, 149,882 cells in the four-lane run of ``runs/synth-sizing.rst`` and 150,572
-in the a0 run that sized the die. The hierarchical synthesis of the first RTL shows where they are:
+The requirements expect about 50,000 cells. The flow's synthesis of the frozen RTL at four lanes
+gives 132,660 cells (run ``place-750``), about 2.7 times as many; the earlier RTL gave 149,882
+(``runs/synth-sizing.rst``) and 150,572 (run a0). The hierarchical synthesis of the first RTL shows where they are:
 the xbuf 49,555 (88 complex x values with their read and write multiplexers), the four lanes
 about 13,300 each, the boundary unit 29,636, the sequencer 19,710, the cell file 11,829 and the
 rate unit 6,012. ASAP7 cells are small and simple, and a 24 by 12 multiplier maps to about 1,500
 cells, so the 24 multipliers of the lanes alone are about 36,000 cells. The count was reduced by
-reworking the xbuf, the sequencer and the boundary unit, never by removing function. Sign-off
+reworking the xbuf, the sequencer, the boundary unit and the lanes, never by removing function. Sign-off
 allows the netlist 1.5 times the 100,000 cells of the specification's limits, buffers and ties
 aside, so the count is within its bar but misses the requirements' figure by a factor of three.
 A later synthesis for the CI run gave 133,309 cells, so the die is sized again at RTL freeze.

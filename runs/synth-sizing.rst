@@ -38,6 +38,11 @@ adder map) of the RTL as it stood, with ``LANES`` set on the synthesis command l
      - 5
      - 166,779
      - 27,386
+   * - ``place-750``
+     - frozen RTL (lanes rebuilt), ABC target 750 ps
+     - 4
+     - 132,660
+     - 23,599
 
 The macros hold 7,118 um2 of each area. The first integrated netlist had 15,631 flops.
 
@@ -46,8 +51,8 @@ Decision
 
 LANES stays at 4. Three lanes come nearest the 50,000 cells of the requirements, but they cannot
 meet the specification's throughput: an 8-user group is 1960 lane cycles, which is at least 653
-cycles on three lanes against the limit of 550. Four lanes measure 502 to 531 cycles in the
-workload run.
+cycles on three lanes against the limit of 550 (672 measured at LANES 3). Four lanes measure
+509 cycles in the workload run of the frozen RTL.
 
 The design is about three times the estimate at every lane count. The hierarchical synthesis of
 ``probe`` shows where the cells are: xbuf 49,555 (4,272 flops for 88 complex x values and their

@@ -59,8 +59,8 @@ The test command is `make ci`, which `.ci/run` calls after installing what a fre
 lacks. It runs `signoff run --only lock,design,bench,mutants` beside the flow through global
 placement (which stops on a constraint that matches nothing, an unconstrained endpoint, an illegal
 macro or an unconnected supply), then `signoff run --early` on the placed database, the floorplan
-and scan check, and the four-state reset simulation. It takes about 46 minutes on a fresh machine,
-most of it synthesis and global placement.
+and scan check, and the four-state reset simulation. It took 34 minutes in a clean clone on this machine, most of it
+synthesis and global placement, against an aim of 20 minutes.
 
 | Command | What it does |
 |---|---|
