@@ -186,7 +186,7 @@ Each check must reject an input kept in ``tests/cases/checks/``. The Tcl scripts
      - ``unreset.json``, a stand-in ``qrd`` whose ``irq`` register has no reset
      - ``irq`` unknown
    * - ``scan_shift``
-     - ``scan_broken.v`` with ``scan_broken_chains.log``: chain 4 skips a flop, chain 7 has an
+     - ``scan_broken.v`` with ``scan_broken_chains.txt``: chain 4 skips a flop, chain 7 has an
        extra inverter
      - chains 4 and 7
    * - ``utilisation``

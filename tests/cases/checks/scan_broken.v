@@ -1,5 +1,5 @@
 // Twelve chains of three scan flops, except that chain 4 skips its middle flop and chain 7 has an
-// extra inverter. scan_broken_chains.log reports three flops on every chain.
+// extra inverter. scan_broken_chains.txt reports three flops on every chain.
 module qrd (clk, rst_n, hclk, hresetn, s_ch_tvalid, s_ch_tdata, s_ch_tlast, s_ch_tready, s_desc_tvalid,
   s_desc_tdata, s_desc_tready, m_res_tvalid, m_res_tdata, m_res_tlast, m_res_tready, s_ahb_hsel, s_ahb_hready,
   s_ahb_haddr, s_ahb_htrans, s_ahb_hwrite, s_ahb_hsize, s_ahb_hwdata, s_ahb_hreadyout, s_ahb_hresp, s_ahb_hrdata,
