@@ -5,6 +5,8 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_VARIANT ?= a0
 NUM_CORES ?= 8
+# detailed routing takes most of the run, so it gets the whole machine
+ROUTE_CORES ?= 14
 FLOW_WORK := $(CURDIR)/build/flow
 RESULTS = $(FLOW_WORK)/results/asap7/qrd/$(FLOW_VARIANT)
 LOGS = $(FLOW_WORK)/logs/asap7/qrd/$(FLOW_VARIANT)
@@ -16,9 +18,11 @@ ORFS_COMMAND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONF
 ORFS = $(ORFS_COMMAND) FLOW_VARIANT=$(FLOW_VARIANT) $(FLOW_OPTIONS)
 
 .PHONY: all synth floorplan place cts route final stale lanes flow-checks early check-floorplan ci ci-signoff \
-	signoff model bench mutants coverage xcheck docs clean-flow
+	signoff own-checks model bench mutants coverage xcheck docs clean-flow
 
 all: final
+
+include flow/views.mk
 
 # flow stages, each restarted only where its inputs changed
 stale:
@@ -41,11 +45,11 @@ cts: stale
 	flow/stages.sh record $(RESULTS) "$(DONT_USE)"
 
 route: stale
-	$(ORFS) route
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) route
 	flow/stages.sh record $(RESULTS) "$(DONT_USE)"
 
 final: stale
-	$(ORFS) finish
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) finish
 	flow/stages.sh record $(RESULTS) "$(DONT_USE)"
 
 # cell count at each accepted lane count, the parameter set on the synthesis command line (make -j3 lanes)
@@ -88,9 +92,15 @@ check-floorplan: flow-checks
 	fi
 	grep "^FAIL" build/flow/check_floorplan_bad.log
 
-# sign-off of the routed A0 database
+# sign-off of the routed database of the revision, then the project's own checks on it
 signoff: final
-	signoff run signoff/qrd.toml --out build/signoff-a0
+	status=0
+	signoff run signoff/qrd.toml -D rev=$(FLOW_VARIANT) --out build/signoff-$(FLOW_VARIANT) || status=1
+	scripts/own_checks.sh $(RESULTS) $(LOGS) || status=1
+	exit $$status
+
+own-checks:
+	scripts/own_checks.sh $(RESULTS) $(LOGS)
 
 # reference model: regenerate the scenario vectors, replay them, check the planned schedule
 model:
@@ -122,7 +132,7 @@ docs:
 	done
 
 ci-signoff:
-	signoff run signoff/qrd.toml --only lock,design,bench,mutants --out build/signoff-ci
+	signoff run signoff/qrd.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci
 
 # CI places its own variant without timing- and routability-driven global placement, which none of its
 # checks needs, and runs the sign-off of the RTL beside the flow.

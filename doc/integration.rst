@@ -38,19 +38,145 @@ modes are kept in the repository.
      - ``constraints/qrd_func.sdc``, ``constraints/qrd_shift.sdc``
      - in the repository
    * - LEF abstract
-     - none yet
-     - no target yet
-   * - Liberty timing model
-     - none yet
-     - no target yet
+     - ``build/views/qrd.lef``
+     - ``make views``
+   * - Liberty timing models
+     - ``build/views/qrd_slow.lib``, ``qrd_fast.lib``, ``qrd_typical.lib``
+     - ``make views``
    * - pin order
-     - none yet
-     - no target yet
+     - the pin placement of ``flow/pin_place.tcl``, read from ``qrd.lef``
+     - ``make views``
 
 Both SDC files read ``/opt/signoff/sdc.tcl``, the sign-off tool's procedures that count port
 delays from the mean clock arrival at the block's registers. A timing session outside the project
 must have that file or replace each ``at_mean_arrival`` call by ``-clock`` and the clock's name,
 which is what it gives before the clock tree is built.
+
+Hand-off views
+--------------
+
+``make views`` writes the views that chip integration needs into ``build/views``. They are
+taken from the routed database of the variant ``FLOW_VARIANT`` (``a0`` unless set), that is
+``6_final.odb`` and ``6_final.gds`` under ``build/flow/results/asap7/qrd/a0``. The target does not
+run the flow. It stops with an error when either file is missing, when a tool reports an error,
+or when a view fails its own check. Each file is written under a temporary name and renamed only
+after its step has ended without error, so any file present in ``build/views`` is complete. The
+OpenROAD logs are kept in ``build/views/logs``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - File
+     - View
+     - Source
+   * - ``qrd.gds``
+     - layout
+     - copy of ``6_final.gds``
+   * - ``qrd.lef``
+     - abstract
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - ``qrd.v``
+     - netlist
+     - ``write_verilog`` from the database, without the cells that have no signal pin
+   * - ``qrd_func.sdc``, ``qrd_shift.sdc``
+     - constraints of the two modes
+     - copies of ``constraints/``
+   * - ``qrd_slow.lib``, ``qrd_fast.lib``, ``qrd_typical.lib``
+     - timing models of the ``func`` mode
+     - ``write_timing_model``
+   * - ``qrd_slow.spef``, ``qrd_fast.spef``, ``qrd_typical.spef``
+     - parasitics
+     - ``extract_parasitics`` with the kit's OpenRCX rules
+   * - ``qrd_func_model.sdc``
+     - constraints of the timing models
+     - ``constraints/qrd_func.sdc`` without ``set_driving_cell``
+   * - ``MANIFEST.txt``
+     - list of the files above
+     - corner, source and SHA-256 of every file
+
+Abstract
+~~~~~~~~
+
+The abstract blocks every layer that carries a shape, M1 to M9, over the whole outline of the
+block. The parent can therefore reach only the pins and must not route across the block. Signal
+pins lie on M4 and M6 at the west edge and on M5 and M7 at the north and south edges. ``VDD`` and
+``VSS`` are the M9 straps, with ``USE POWER`` and ``USE GROUND``, and the step fails when either
+net has no such pin on M9.
+
+The netlist is written from the same database. Tap cells, fillers and decaps are left out because
+they have no signal pin.
+
+Timing models
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Corner
+     - Conditions
+     - Libraries
+   * - slow
+     - SS, 0.63 V, 100 C
+     - the kit's SS NLDM views
+   * - fast
+     - FF, 0.77 V, 0 C
+     - the kit's FF NLDM views
+   * - typical
+     - TT, 0.70 V, 25 C
+     - the kit's TT NLDM views
+
+Every corner reads the LVT, RVT and SLVT views and the typical-only views of the two SRAMs
+(``fakeram_256x64`` and ``fakeram7_256x34``). The lists are read from the ORFS configuration when
+the target runs. The slow and fast corners take the lists that the flow times with, and the
+typical corner takes the platform's TT list. The step stops if any placed cell with a signal pin
+has no timing view.
+
+Each corner is written in its own OpenROAD session. The session extracts the routed database,
+writes the corner's SPEF and reads it back, then reads ``qrd_func_model.sdc`` with propagated
+clocks and writes the model. The kit's extraction rules describe a single process corner, so the
+three SPEF files hold the same parasitics. Two corners must never share a session, because the
+fast model then takes the slow clock-to-output and the parent loses the hold checks at the
+block's inputs.
+
+The models describe the ``func`` mode only. ``scan_en`` is held at 0 by case analysis, so the
+scan shift has no arcs in them. ``write_timing_model`` adds the delay of the clock port's driving
+cell to every arc, so the models are written from a copy of ``qrd_func.sdc`` without
+``set_driving_cell``, and the parent applies its own drivers. Setup, hold and clock-to-output
+arcs include the block's clock insertion delay.
+
+Options
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Variable
+     - Default
+     - Use
+   * - ``VIEWS_ODB``
+     - ``$(RESULTS)/6_final.odb``
+     - database to take the views from
+   * - ``VIEWS_GDS``
+     - ``$(RESULTS)/6_final.gds``
+     - layout to copy
+   * - ``VIEWS_DIR``
+     - ``build/views``
+     - output folder
+   * - ``VIEWS_CORNERS``
+     - ``slow fast typical``
+     - corners to model
+   * - ``VIEWS_EXTRACT``
+     - ``1``
+     - 0 estimates the wires from placement and writes no SPEF
+   * - ``NUM_CORES``
+     - as for the flow
+     - threads of each OpenROAD session
+
+``VIEWS_EXTRACT=0`` serves only to try the scripts on a placed database, which has no wires to
+extract. Its models are not hand-off views, and the manifest says so.
 
 Clocks
 ------

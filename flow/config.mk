@@ -67,10 +67,21 @@ export HOLD_SLACK_MARGIN = 5
 export TNS_END_PERCENT = 100
 
 # clock tree
+# LVT BUFx12 throughout, with the clock wires estimated on M5 (flow/pre_cts.tcl)
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export QRD_SDC = $(SDC_FILE)
+# the tree before its repair, to restart flow/post_cts.tcl from
+export CTS_SNAPSHOTS = 1
 
-# final report
+# routing
+# signals on M2 to M7 (the platform's range), M8 and M9 carry only the power grid
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# final
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final_report.tcl
+# the SRAM views have no layout; the GDS holds them as empty cells named by their LEF
+export GDS_ALLOW_EMPTY = fakeram.*

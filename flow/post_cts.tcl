@@ -1,4 +1,5 @@
 set block [ord::get_db_block]
+set ::sram_buffers 0
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -23,31 +24,96 @@ proc clock_root {net} {
   }
 }
 
-# each SRAM joins the leaf net that clocks most of the registers driving it
-dict for {name root} $::sram_clocks {
-  set sram [$block findInst $name]
-  set votes {}
-  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
-    foreach start [get_fanin -to $pin -startpoints_only -flat] {
-      set start_net [$block findNet [get_full_name [get_nets -of_objects $start]]]
-      if {[get_property $start is_register_clock] && $start_net ne "NULL" && [clock_root $start_net] eq $root} {
-        dict incr votes [$start_net getName]
-      }
+# Leaf nets: clock nets that reach a register. Their buffers' inputs all arrive at about one time.
+set parents {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set leaf 0
+  foreach sink [$net getITerms] {
+    set sink_master [[$sink getInst] getMaster]
+    if {[$sink isInputSignal] && [$sink_master isSequential] && ![string match ICG* [$sink_master getName]]} {
+      set leaf 1
+      break
     }
   }
-  if {![dict size $votes]} {
-    set leaf $root
-  } else {
-    set leaf [lindex [lsort -stride 2 -integer -index 1 -decreasing $votes] 0]
+  if {!$leaf} {
+    continue
   }
-  [$sram findITerm clk] connect [$block findNet $leaf]
-  puts "sram $name clocked from $leaf"
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set parent [$iterm getNet]
+    }
+  }
+  dict set parents [$parent getName] [list [clock_root $parent] [[$driver getInst] getMaster]]
 }
+
+# Each SRAM gets a leaf buffer of its own beside its clock pin, fed from the nearest net that feeds the
+# leaf buffers of its tree, so that it is clocked with its registers without a long leaf wire.
+dict for {name root} $::sram_clocks {
+  set sram [$block findInst $name]
+  set clock_pin [$sram findITerm clk]
+  set pin_box [$clock_pin getBBox]
+  set best ""
+  dict for {parent_name entry} $parents {
+    lassign $entry parent_root master
+    if {$parent_root ne $root} {
+      continue
+    }
+    set location [[[driver_of [$block findNet $parent_name]] getInst] getLocation]
+    set distance [expr {abs([lindex $location 0] - [$pin_box xMin]) + abs([lindex $location 1] - [$pin_box yMin])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $parent_name
+      set best_distance $distance
+      set best_master $master
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf buffer on the tree of $root to clock SRAM $name from"
+  }
+  set parent [$block findNet $best]
+
+  set sram_box [$sram getBBox]
+  set gap [$block getDbUnitsPerMicron]
+  if {[$pin_box xMin] > ([$sram_box xMin] + [$sram_box xMax]) / 2} {
+    set x [expr {[$sram_box xMax] + $gap}]
+  } else {
+    set x [expr {[$sram_box xMin] - $gap - [$best_master getWidth]}]
+  }
+  set buffer_name sram_clkbuf_[incr ::sram_buffers]
+  set buffer [odb::dbInst_create $block $best_master $buffer_name]
+  set net [odb::dbNet_create $block ${buffer_name}_net]
+  $net setSigType CLOCK
+  $buffer setLocation $x [expr {[$pin_box yMin] - [$best_master getHeight]}]
+  $buffer setPlacementStatus PLACED
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $parent
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  $clock_pin connect $net
+  puts "sram $name clocked by $buffer_name from $best, [expr {$best_distance / $gap}] um away"
+}
+global_connect
+detailed_placement
 
 # port budgets count from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(QRD_SDC)
 estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+  > $::env(REPORTS_DIR)/4_pre_repair_paths.txt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+  >> $::env(REPORTS_DIR)/4_pre_repair_paths.txt
 repair_timing_helper
 detailed_placement
 check_placement -verbose

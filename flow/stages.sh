@@ -13,7 +13,7 @@ rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["fi
 
 stages=(
   "1_synth|design.json $rtl constraints/qrd_func.sdc|clock_period.txt 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc"
-  "2_1_floorplan|flow/config.mk flow/scan_swap.tcl|2_1_floorplan.odb 2_1_floorplan.sdc"
+  "2_1_floorplan|config:floorplan flow/scan_swap.tcl|2_1_floorplan.odb 2_1_floorplan.sdc"
   "2_2_floorplan_macro|flow/macro_place.tcl|2_2_floorplan_macro.odb"
   "2_3_floorplan_tapcell|flow/tapcell.tcl|2_3_floorplan_tapcell.odb"
   "2_4_floorplan_pdn|flow/pdn.tcl flow/check_supply.tcl|2_4_floorplan_pdn.odb 2_floorplan.odb 2_floorplan.sdc"
@@ -22,8 +22,25 @@ stages=(
   "3_3_place_gp|flow/scan_stitch.tcl flow/check_timing.tcl|3_3_place_gp.odb"
   "3_4_place_resized||3_4_place_resized.odb"
   "3_5_place_dp|flow/report_placed.tcl|3_5_place_dp.odb 3_place.odb 3_place.sdc"
-  "4_1_cts|flow/pre_cts.tcl flow/post_cts.tcl|4_1_cts.odb 4_cts.odb 4_cts.sdc"
+  "4_1_cts|config:cts flow/pre_cts.tcl flow/post_cts.tcl|4_1_cts.odb 4_cts.odb 4_cts.sdc"
+  "5_1_grt|config:route|5_1_grt.odb 5_1_grt.sdc"
+  "5_2_route||5_2_route.odb"
+  "5_3_fillcell||5_3_fillcell.odb 5_route.odb 5_route.sdc"
+  "6_1_fill||6_1_fill.odb 6_1_fill.sdc"
+  "6_report|config:final flow/pre_final_report.tcl|6_final.odb 6_final.sdc 6_final.def 6_final.v"
+  "6_final||6_final.gds"
 )
+
+# each part of the configuration counts only for the stages from its own onwards: everything up to the
+# clock tree for the floorplan, then the clock tree, routing and final sections
+config_part() {
+  case $1 in
+    floorplan) sed '/^# clock tree/,$d' flow/config.mk ;;
+    cts) sed -n '/^# clock tree/,/^# routing/p' flow/config.mk ;;
+    route) sed -n '/^# routing/,/^# final/p' flow/config.mk ;;
+    final) sed -n '/^# final/,$p' flow/config.mk ;;
+  esac
+}
 
 chain=""
 stale=0
@@ -32,7 +49,11 @@ for stage in "${stages[@]}"; do
   chain=$( (
     echo "$chain"
     for input in $inputs; do
-      sha256sum "$input"
+      if [[ $input == config:* ]]; then
+        config_part "${input#config:}" | sha256sum
+      else
+        sha256sum "$input"
+      fi
     done
     # synthesis also reads its own part of the configuration and the cells kept from it
     if [ "$name" = 1_synth ]; then
@@ -55,6 +76,14 @@ for stage in "${stages[@]}"; do
       echo "synthesis taken from $cache"
     fi
     break
+  fi
+  # after a change in how the inputs are counted, the stages that exist take the present hashes
+  if [ "$action" = rehash ]; then
+    if [ -f "$results/${outputs##* }" ]; then
+      echo "$chain" > "$stored"
+      rm -f "$stored.pending"
+    fi
+    continue
   fi
   # a stage is recorded with the inputs it had when the run began, not with later edits
   if [ "$action" = record ]; then
