@@ -62,6 +62,10 @@ log folders of the revision (``build/flow/results/asap7/qrd/a0`` and the matchin
    DATABASE=$RESULTS/6_final.odb openroad -no_init -no_splash -exit scripts/slvt_share.tcl
    scripts/idle_power.sh $RESULTS/6_final.v $RESULTS/6_final.odb
 
+``make own-checks`` runs them all on the final database of the revision (``scripts/own_checks.sh``),
+and ``make signoff`` runs them after the sign-off. A failing check whose name has a row in
+``signoff/pending`` counts as open there, any other failure fails the target.
+
 Products and logs go to ``build/checks/``. ``idle_power.sh`` gives Verilator and OpenROAD the
 number of threads in ``THREADS`` (3 by default).
 

@@ -859,12 +859,26 @@ M8 and M9 carry the supply alone.
 Clock tree
 ~~~~~~~~~~
 
-The clk tree enters at the south edge, and the five clock gates sit near its root. The SRAM clock
-pins are disconnected before clock tree synthesis (``flow/pre_cts.tcl``), because the tree
-builder would otherwise give the macros a branch of their own, clocked well before their
-registers. Once the tree is built, ``flow/post_cts.tcl`` connects each SRAM to the leaf net that
-clocks most of the registers driving its inputs. The SDC is then read again, so that the port
-budgets count from the built tree, and timing is repaired, hold with 5 ps of margin.
+The clk tree enters at the south edge. ``flow/pre_cts.tcl`` places the five clock gates in a row
+beside the clk pin, one row above the core edge, so that every gated branch starts at the root.
+The tree builder then builds one tree for the ungated registers and one behind each gate, and
+balances their latencies with delay buffers between the pin and the gates.
+
+The channel SRAM clock pins are disconnected before clock tree synthesis, because the tree builder
+would otherwise give the macros a branch of their own, clocked well before their registers. Once
+the tree is built, ``flow/post_cts.tcl`` gives each of them a leaf buffer of its own, beside its
+clock pin, fed from the nearest net that feeds leaf buffers of the ungated tree. The SRAM is then
+clocked one buffer after the same level as the registers, without a long leaf wire. The prefix
+gate clocks nothing but the four prefix SRAMs, so they stay on it and get a tree of their own.
+
+The SDC is read again after the tree is built, so that the port budgets count from it, and timing
+is repaired, hold with 5 ps of margin. The gates' enables are launched at the leaves and captured
+at the root, so they lose about 300 ps of the cycle to the insertion delay. Repair buffers their
+wires to the pin, which closes them.
+
+``scan_en`` is held at 0 by case analysis in the flow's SDC and is not timed in either mode, so no
+repair sees its 16,600 loads. ``flow/pre_global_route.tcl`` frees it for one pass of slew and
+capacitance repair before global routing, which builds its buffer tree, and holds it again.
 
 Power grid
 ----------
@@ -1133,8 +1147,8 @@ Clock skew
 The skew within clk is held to 80 ps, 7.9% of the period, which a setup path between the two
 extremes of the tree loses in the worst case. SRAM inputs need 55 ps of hold plus 5 ps of
 uncertainty. If an SRAM were clocked up to 80 ps after the registers that drive it, every one of
-its inputs would need that much more delay, which is why each SRAM shares a leaf net with its
-drivers. ``scripts/clock_skew.tcl`` measures the skew over every clk register and SRAM clock pin
+its inputs would need that much more delay, which is why each SRAM is clocked from the leaf level
+of its registers' tree. ``scripts/clock_skew.tcl`` measures the skew over every clk register and SRAM clock pin
 at SS, TT and FF on the routed database. Sign-off also holds register clock pins to 60 ps of
 transition at typical.
 

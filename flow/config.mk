@@ -80,6 +80,7 @@ export CTS_SNAPSHOTS = 1
 # signals on M2 to M7 (the platform's range), M8 and M9 carry only the power grid
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 
 # final
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final_report.tcl

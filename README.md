@@ -39,12 +39,14 @@ Placed figures use estimated wires and ideal clocks, since the clock tree is not
 ## State
 
 Closed: the specification, the reference model, the full-size RTL at its throughput, the
-testbench with mutants and coverage, the constraints of both modes, and placement on the designed
-floorplan within the placed timing target.
+testbench with mutants and coverage, the constraints of both modes, placement on the designed
+floorplan, the clock tree with the root clock gates at the clk pin and the SRAMs on leaf buffers
+of their own, and global routing without overflow (runs/a0-route.rst).
 
-Open: the clock tree, routing, GDS and the whole sign-off, every check listed in
-`signoff/pending` with its figure, the hand-off views, and the B0 revision. The design is not
-signed off. The design is about 2.7 times the requirements' 50,000 cells at every lane count
+RTL freeze: commit 8c06bbb. The clock tree and routing runs called for no RTL change.
+
+Open: every check listed in `signoff/pending` with its figure, and the B0 revision. The design is
+not signed off. The design is about 2.7 times the requirements' 50,000 cells at every lane count
 (runs/synth-sizing.rst). Four lanes are kept because three cannot meet the 550-cycle limit.
 
 ## Building
@@ -56,7 +58,7 @@ off. The project's own checks (`scripts/`, described in `doc/checks.rst`) cover 
 `signoff` does not measure.
 
 The test command is `make ci`, which `.ci/run` calls after installing what a fresh machine
-lacks. It runs `signoff run --only lock,design,bench,mutants` beside the flow through global
+lacks. It runs `signoff run --only lock,design,bench,mutants,coverage` beside the flow through global
 placement (which stops on a constraint that matches nothing, an unconstrained endpoint, an illegal
 macro or an unconnected supply), then `signoff run --early` on the placed database, the floorplan
 and scan check, and the four-state reset simulation. It took 34 minutes in a clean clone on this machine, most of it
@@ -64,12 +66,13 @@ synthesis and global placement, against an aim of 20 minutes.
 
 | Command | What it does |
 |---|---|
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow by stage; each stage saves its database under `build/flow` and is rebuilt only when the content of its inputs changes |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow by stage; each stage saves its database under `build/flow` and is rebuilt only when the content of its inputs changes. The stages run on 8 threads (`NUM_CORES`), routing and the final stage on 14 (`ROUTE_CORES`); results repeat exactly only at the same counts |
 | `make bench`, `make mutants`, `make coverage` | the testbench, mutation and coverage runs through `signoff` |
 | `make model` | regenerates the scenario vectors from the reference model, replays them and checks the planned schedule |
 | `make lanes` | the cell count at LANES 3, 4 and 5 |
 | `make xcheck`, `make docs` | the four-state reset simulation, and a check of the documents |
-| `make signoff` | the whole sign-off of the routed database |
+| `make signoff` | the flow to GDS, the whole sign-off of the routed database, then the project's own checks (`make own-checks` alone runs the checks) |
+| `make views` | the hand-off views (GDS, LEF, Liberty and SPEF at each corner, netlist, SDC) in `build/views` |
 
 ## Documents
 
