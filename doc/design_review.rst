@@ -84,14 +84,15 @@ Findings
      - serious
      - SRAM clock pins are hung on the leaf buffers of their driving registers after clock tree
        synthesis. A0 is closed with a few ps of hold margin.
-     - ``scripts/hold_buffers.tcl`` on the A0 and B0 routed databases (not run yet)
+     - ``scripts/hold_buffers.tcl`` on the routed database of run ``a0``: 1.39% of the cell
+       area (B0 not built yet)
    * - 10
      - Sign-off fed along the whole M9 straps reads under 1% drop and hides the block's own drop
        under real bumps.
      - serious
      - Each rail is fed at points on the M9 straps at a 50 um bump pitch.
      - sign-off check ``ir`` with the feed points that ``flow/feed_points.tcl`` writes into
-       ``signoff/qrd.toml`` (not run yet)
+       ``signoff/qrd.toml``, run ``a0``: 11.8% on VSS and 6.7% on VDD, open
    * - 11
      - An extension pair also needs the new user's identity row at the new column, so it has 40
        boundary operations, not 39.
@@ -109,14 +110,15 @@ Findings
        than the 150 ps of the requirements.
      - moderate
      - The clock tree is built for 60 ps at typical. The SDC keeps 150 ps.
-     - sign-off check ``clocks`` and ``scripts/clock_skew.tcl`` on the routed database (not run
-       yet)
+     - sign-off check ``clocks`` and ``scripts/clock_skew.tcl`` on the routed database of run
+       ``a0``: ``clocks`` passes with 29.7 ps at the register clock pins at TT, and the skew of
+       85.9 ps at SS is open
    * - 14
      - The first die estimate left out the extra area of scan flops.
      - moderate
      - Included. The die is resized after the first synthesis and at RTL freeze.
      - ``make check-floorplan`` on the placed database, and ``scripts/utilisation.tcl`` on the
-       final database (not run yet)
+       final database of run ``a0``: 48.72%, open
 
 Cases of the second reading
 ---------------------------

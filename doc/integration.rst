@@ -7,7 +7,8 @@ scheduler, and one instance serves one 100 MHz carrier. The block is a single fl
 ports, formats and registers are specified in ``doc/interface.rst``, and its floorplan, power
 grid and budgets in ``doc/spec.rst``.
 
-This revision is placed but not routed, and it is not signed off.
+This revision (A0, run ``a0``) is routed and streamed to GDS, and it is not signed off. The open
+items are listed at the end.
 
 Views
 -----
@@ -370,17 +371,18 @@ that figure is an estimate.
 Open items
 ----------
 
-This revision is placed but not routed. The items below are therefore not yet checked, and the
-block is not signed off:
+The A0 layout of run ``a0`` (``runs/a0-route.rst``) is routed and streamed, and passes LVS, the
+gate-level simulation, the netlist equivalence and the crossing checks. The block is not signed
+off. The items below are open, each with its figure in ``signoff/pending``:
 
-* the clock tree, its skew (80 ps) and its insertion delay
-* routing, extraction and timing at every corner with parasitics
-* static drop, DRC and LVS
-* hold buffers (under 8% of the cell area), SLVT share (at most 35%) and idle power (at most 15%)
-* the scan shift simulation on the final netlist
+* setup at SS misses by 7.5 ps on 8 endpoints and hold at FF by 3.8 ps on 16 endpoints
+* 36 to 44 pins exceed the 250 ps transition limit, and ``scan_in[11]`` has no port buffer
+* static drop reaches 11.8% on VSS and 6.7% on VDD at clock buffers beside the SRAM columns,
+  against 3%
+* the skew within clk is 85.9 ps at SS, against 80 ps
+* the sign-off check ``rtl`` leaves 279 registers and 64 SRAM inputs unmatched to the RTL
+* DRC finds M6 wider than 640 nm at the east edges of the channel bank columns and one V7
+  enclosure, and one M3 spacing violation remains after detailed routing
 * the B0 revision (hold uncertainty 10 ps, data transition 180 ps), which has no script yet
-* make targets for the LEF abstract, the Liberty models and the pin order
 
-The synthesised netlist has about 150,000 cells, three times the 50,000 of the requirements.
-The die size given here follows that count and will change when the block is sized again at RTL
-freeze.
+The synthesised netlist has about 133,000 cells, 2.7 times the 50,000 of the requirements.

@@ -97,3 +97,82 @@ Global routing ended without overflow, and the incremental repair after it close
 
 Stage times: clock tree with repair 15 min on 8 threads, global routing with repair 22 min on 14
 threads (pin access 8 min, timing repair 4.5 min).
+
+Detailed routing
+----------------
+
+Detailed routing ran its full 64 iterations on 14 threads in 2 h 12 min and peaked at 46 GB, just
+under the 47 GB of the machine. Violations fell from 38,349 after the first pass (mostly M2
+end-of-line keep-out) to 252 after the fourth and 4 after the eighth, and one stayed to the end: a
+metal spacing between a signal net and VSS on M3.
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+       srcs: net:net30569 net:VSS
+       bbox = (134.1720, 211.1570) - (134.1900, 211.1710) on Layer M3
+
+No net broke the antenna rules after routing. The final stage (fill cells, extraction, final
+report and GDS) took 20 min.
+
+Sign-off
+--------
+
+The routed database was signed off in groups of checks, each a ``signoff run --only`` with its
+own output folder, run side by side to fit the session: timing, layout, netlist, decks and
+gate-level simulation. No whole run was made, so the check ``record`` has nothing to read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - placement, macros, grid, antenna, power, parasitics, corners
+     - pass
+   * - LVS
+     - pass
+   * - gatesim
+     - pass (every bench run on the synthesised and final netlists, three random starts and all
+       ones)
+   * - equiv, crossings, structure, size
+     - pass
+   * - clocks, sdc, constrained, exceptions
+     - pass (clock pin transition 29.7 ps at TT, port skew 34.5 ps, insertion delay 426 ps at SS)
+   * - slack
+     - setup at SS -7.5 ps (8 endpoints, u_sequencer.x_read_column[2] to u_xbuf.boundary_im[22]),
+       hold at FF -3.8 ps (16 endpoints, lane rotation to u_sequencer.lane_rot scan-in), in func
+       and shift
+   * - electrical
+     - 36 to 44 pins over 250 ps at each corner (worst 282 ps at FF), ``scan_in[11]`` without a
+       port buffer
+   * - ir
+     - VSS 11.8% (82.9 mV) and VDD 6.7% (46.8 mV) against 3%, both at clock buffers beside an SRAM
+       column
+   * - drc
+     - 11 of M6.W.2 (M6 wider than 640 nm, at the east edges of both channel bank columns) and
+       1 of V7.M7.EN.1, on the 114 of 570 windows that the deck samples
+   * - rtl
+     - 279 of 17,306 registers and 64 of 780 SRAM inputs not matched to the RTL, 97 final
+       registers without an RTL partner, not analysed yet
+
+The project's own checks on the final database:
+
+.. code-block:: text
+
+   FIGURE scan_chains_failed 0
+   FIGURE utilisation_pct 48.72
+   FIGURE clock_skew_ps 85.9
+   FIGURE hold_buffer_pct 1.39
+   FIGURE slvt_pct 6.35
+
+The scan shift, the hold buffers (1.39%) and the SLVT share (6.35%) pass. Utilisation (48.72%
+against 50% to 54%) and the skew within clk (85.9 ps at SS against 80 ps, at the clock pin of
+channel bank 4, whose leaf buffer hangs 66 um from its feeding net) miss.
+
+Every miss stands in ``signoff/pending`` with its figure. The setup and hold misses are small
+enough for a timing ECO on the routed database, which is not written yet. The drop needs the grid
+near the SRAM columns looked at, and the skew a closer feed for the SRAM leaf buffers.
+
+``make views`` wrote the hand-off views from the final database in 5 min 20 s (three corners side
+by side, 2 threads each): the LEF abstract with 382 pins, a Liberty model and an extracted SPEF
+for each of SS, TT and FF, the netlist, the GDS and the SDC.

@@ -2,9 +2,10 @@ Runs
 ====
 
 Each run named here has a record in this folder. Slack is at the slow corner (SS, 5% derate,
-31 ps uncertainty, scan flops and clock gates in), with estimated wires and ideal clocks, since no
-run has reached the clock tree. Hold is the worst hold slack with ideal clocks. Area is the
-standard-cell area of the synthesised netlist with the SRAMs.
+31 ps uncertainty, scan flops and clock gates in). Up to run ``final`` it is taken with estimated
+wires and ideal clocks, and hold is the worst hold slack with ideal clocks. For run ``a0`` both
+come from sign-off on the routed and extracted layout, hold at FF. Area is the standard-cell area
+of the synthesised netlist with the SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -69,3 +70,13 @@ standard-cell area of the synthesised netlist with the SRAMs.
      - not routed
      - 23,599
      - ``final-placement.rst``
+   * - a0
+     - 8c06bbb
+     - routed, GDS, sign-off by groups
+     - -7.5
+     - -0.029
+     - -3.8
+     - 0
+     - 1 (M3 spacing after routing)
+     - 23,599
+     - ``a0-route.rst``

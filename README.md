@@ -9,32 +9,40 @@ prefix banks of SRAM, a 64-bit channel stream, a 64-bit descriptor stream, a 128
 stream and an AHB-Lite register port on a 400 MHz fabric clock. It is implemented flat, so flat
 timing is the level's own timing.
 
-![placed layout](runs/layout.png)
+![routed layout](runs/layout.png)
 
-The placed design of run `final` (184.4 x 295.04 um): channel banks in the two west columns,
+The routed design of run `a0` (184.4 x 295.04 um): channel banks in the two west columns,
 prefix banks on the east edge, xbuf (orange) and stacker (green) west of the lanes (red flops,
 pink logic), the cell file (light pink) south-east, the boundary unit (blue), sequencer (purple)
 and rate unit (brown) east and north, the interfaces (cyan) at the north and south edges.
 
 ## Targets and results
 
-The figures come from commit 8c06bbb (RTL) with the flow of the commit that added this file.
-Placed figures use estimated wires and ideal clocks, since the clock tree is not built yet.
+The figures come from commit 8c06bbb (RTL, frozen) with the flow of this commit, run `a0`
+(runs/a0-route.rst), on the routed and extracted layout unless a placed run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk setup at SS, placed (5% OCV, 31 ps) | WNS no worse than -51 ps at placement | -8.4 ps, TNS -11.7 ps | `final` (runs/final-placement.rst) |
+| clk setup at SS (5% OCV, 31 ps) | no negative slack | -7.5 ps, 8 endpoints, -29 ps in all | `a0` |
+| hold at FF, func and shift | no negative slack | -3.8 ps, 16 endpoints | `a0` |
 | 8-user evaluation, steady state | at most 550 cycles | 509 cycles | bench `+test=workload` |
 | two-candidate extension of a 7-user prefix | at most 286 cycles | 258 cycles | bench `+test=workload` |
 | testbench against the model | every run passes | 12 of 12 runs, 8.9 s | `make bench` |
+| gate-level simulation | every run passes | passes on the synthesised and final netlists | `a0` |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `make mutants` |
 | coverage | 90% of lines and branches | 99.5% of lines, 98.5% of branches | `make coverage` |
 | cells | about 50,000 | 132,660 at LANES 4 | `place-750` synthesis (runs/synth-sizing.rst) |
-| utilisation | 52% on the final database | 46.7% placed, before tree and hold repair | `final` |
-| SLVT share | at most 35% | 5.9% placed | `final` |
-| constraints, taps (`signoff --early`) | pass | pass in func and shift | `final` |
-| skew within clk, hold buffers, idle power, static IR drop, transitions, hold at FF | 80 ps, 8%, 15%, 3%, 250/150 ps | not run: need the clock tree and routing | |
-| DRC, LVS, sign-off | SIGNOFF PASS | not run: not routed | |
+| utilisation | 50% to 54% on the final database | 48.72% | `a0` |
+| skew within clk | at most 80 ps | 85.9 ps at SS, 69.9 at TT, 60.9 at FF | `a0` |
+| register clock pin transition at TT | at most 60 ps | 29.7 ps | `a0` |
+| hold buffers | under 8% of cell area | 1.39% | `a0` |
+| SLVT share | at most 35% | 6.35% | `a0` |
+| transitions | 250 ps data | 36 to 44 pins over, worst 282 ps | `a0` |
+| static IR drop | at most 3% | 11.8% VSS, 6.7% VDD | `a0` |
+| scan shift through all 12 chains | 0 failing | 0 failing | `a0` |
+| LVS | pass | pass | `a0` |
+| DRC | pass | 12 markers in 2 rules, 1 M3 spacing after routing | `a0` |
+| sign-off | SIGNOFF PASS | not signed off; open items in `signoff/pending` | `a0` |
 
 ## State
 
@@ -66,7 +74,7 @@ synthesis and global placement, against an aim of 20 minutes.
 
 | Command | What it does |
 |---|---|
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow by stage; each stage saves its database under `build/flow` and is rebuilt only when the content of its inputs changes. The stages run on 8 threads (`NUM_CORES`), routing and the final stage on 14 (`ROUTE_CORES`); results repeat exactly only at the same counts |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow by stage; each stage saves its database under `build/flow` and is rebuilt only when the content of its inputs changes. The stages run on 8 threads (`NUM_CORES`), routing and the final stage on 14 (`ROUTE_CORES`); results repeat exactly only at the same counts. Detailed routing on 14 threads took 2 h 12 min and peaked at 46 GB of memory |
 | `make bench`, `make mutants`, `make coverage` | the testbench, mutation and coverage runs through `signoff` |
 | `make model` | regenerates the scenario vectors from the reference model, replays them and checks the planned schedule |
 | `make lanes` | the cell count at LANES 3, 4 and 5 |
