@@ -128,7 +128,9 @@ gate-level simulation. No whole run was made, so the check ``record`` has nothin
    * - Check
      - Result
    * - placement, macros, grid, antenna, power, parasitics, corners
-     - pass
+     - pass (power 129.85 mW with the workload's activity)
+   * - routing
+     - the one M3 spacing violation that detailed routing left
    * - LVS
      - pass
    * - gatesim
@@ -164,8 +166,10 @@ The project's own checks on the final database:
    FIGURE clock_skew_ps 85.9
    FIGURE hold_buffer_pct 1.39
    FIGURE slvt_pct 6.35
+   FIGURE idle_power_pct 14.05
 
-The scan shift, the hold buffers (1.39%) and the SLVT share (6.35%) pass. Utilisation (48.72%
+The scan shift, the hold buffers (1.39%), the SLVT share (6.35%) and the idle power (14.05% of the
+workload's standard-cell power, 9.09 mW while idle) pass. Utilisation (48.72%
 against 50% to 54%) and the skew within clk (85.9 ps at SS against 80 ps, at the clock pin of
 channel bank 4, whose leaf buffer hangs 66 um from its feeding net) miss.
 

@@ -39,6 +39,7 @@ The figures come from commit 8c06bbb (RTL, frozen) with the flow of this commit,
 | SLVT share | at most 35% | 6.35% | `a0` |
 | transitions | 250 ps data | 36 to 44 pins over, worst 282 ps | `a0` |
 | static IR drop | at most 3% | 11.8% VSS, 6.7% VDD | `a0` |
+| idle standard-cell power against the workload's, TT | at most 15% | 14.05% (9.09 mW idle) | `a0` |
 | scan shift through all 12 chains | 0 failing | 0 failing | `a0` |
 | LVS | pass | pass | `a0` |
 | DRC | pass | 12 markers in 2 rules, 1 M3 spacing after routing | `a0` |
