@@ -19,7 +19,7 @@ ORFS_COMMAND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONF
 ORFS = $(ORFS_COMMAND) FLOW_VARIANT=$(FLOW_VARIANT) $(FLOW_OPTIONS)
 
 .PHONY: all synth floorplan place cts route final eco stale lanes flow-checks early check-floorplan ci ci-signoff \
-	signoff own-checks model bench mutants coverage xcheck docs clean-flow
+	signoff own-checks model bench mutants coverage xcheck rangecheck docs clean-flow
 
 all: final
 
@@ -149,6 +149,54 @@ xcheck:
 	  exit 1
 	fi
 
+# the bench with the cell-file row check bound in, every run of design.json, and the check seen to
+# fail on a write and on a read past the last row of column 3
+RANGECHECK = build/rangecheck/check
+KIT_MODELS = $(FLOW_HOME)/platforms/asap7/verilog
+
+rangecheck:
+	rm -rf $(RANGECHECK)
+	mkdir -p $(RANGECHECK)
+	VERILATOR="verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4"
+
+	$$VERILATOR --Mdir $(RANGECHECK)/overrun --top-module cell_file_overrun rtl/cell_file.sv tb/cell_file_bounds.sv \
+	  tests/cases/checks/cell_file_overrun.sv > $(RANGECHECK)/overrun.log 2>&1
+	for access in write read; do
+	  if $(RANGECHECK)/overrun/Vcell_file_overrun +access=$$access > $(RANGECHECK)/$$access.log 2>&1; then
+	    echo "the cell-file row check passed a $$access past the last row of column 3"
+	    exit 1
+	  fi
+	  grep "legal cells passed" $(RANGECHECK)/$$access.log > /dev/null
+	  grep "cell file $$access past the last row: port 1, column 3, row 3" $(RANGECHECK)/$$access.log
+	done
+
+	python3 scripts/sim_models.py --out $(RANGECHECK)/models.v $(KIT_MODELS)/fakeram_256x64.v \
+	  $(KIT_MODELS)/fakeram7_256x34.v $(KIT_MODELS)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  $(KIT_MODELS)/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+	python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))' \
+	  > $(RANGECHECK)/files.txt
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	  > $(RANGECHECK)/plusargs.txt
+	$$VERILATOR --Mdir $(RANGECHECK)/bench --top-module qrd_tb -o bench $(RANGECHECK)/models.v \
+	  $$(cat $(RANGECHECK)/files.txt) tb/cell_file_bounds.sv > $(RANGECHECK)/bench.log 2>&1
+
+	run=0
+	failed=0
+	while read -r plusargs; do
+	  run=$$((run + 1))
+	  log=$(RANGECHECK)/run$$run.log
+	  if timeout 120 $(RANGECHECK)/bench/bench $$plusargs > $$log 2>&1 && grep -q "^BENCH PASS" $$log \
+	      && ! grep -q "past the last row" $$log; then
+	    echo "pass $$plusargs"
+	  else
+	    echo "FAIL $$plusargs ($$log)"
+	    grep -m1 "past the last row" $$log || true
+	    failed=$$((failed + 1))
+	  fi
+	done < $(RANGECHECK)/plusargs.txt
+	echo "$$failed of $$run bench runs failed with the cell-file row check"
+	[ $$failed -eq 0 ]
+
 docs:
 	for file in doc/*.rst runs/*.rst; do
 	  python3 -m docutils --halt=warning $$file > /dev/null
@@ -166,7 +214,7 @@ ci:
 	$(MAKE) --no-print-directory ci-signoff > build/ci-signoff.log 2>&1 &
 	signoff_job=$$!
 	failed=0
-	for step in flow-checks early check-floorplan xcheck; do
+	for step in flow-checks early check-floorplan xcheck rangecheck; do
 	  if ! $(MAKE) --no-print-directory $(CI_OPTIONS) $$step; then
 	    failed=$$((failed + 1))
 	    echo "make $$step failed"

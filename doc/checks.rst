@@ -122,6 +122,20 @@ Both simulations read the kit's Verilog models from the platform through
 * Flop outputs get a 10 ps delay, so that a flop behind more clock buffers than its neighbour
   cannot take the neighbour's new value in a zero-delay simulation.
 
+Cell-file row check
+-------------------
+
+Column j of the cell file holds rows 0 to j - 1 behind a 3-bit row address. The language drops a
+write past the last row, whereas synthesis narrows the address and lands the write on another row,
+so the RTL and the netlist would part there. ``tb/cell_file_bounds.sv`` is bound into the cell file
+and stops the run on any enabled read or write at or past the last row of its column.
+
+The sign-off bench may not reach inside the design, so ``make rangecheck`` builds the same
+testbench with the checker in Verilator and runs every entry of the bench's ``plusargs`` list.
+Each run must end with ``BENCH PASS`` and without the checker's message. The check covers RTL
+simulation only. The descriptor queue's limit of 8 users and the extension steps' limit of 7
+columns keep every address in range, so loosening either would show here first.
+
 Utilisation
 -----------
 
@@ -208,3 +222,7 @@ Each check must reject an input kept in ``tests/cases/checks/``. The Tcl scripts
    * - ``idle_power``
      - ``open_clock_gates.sed`` ties the enable of every clock gate high in a copy of the netlist
      - above 15%
+   * - ``rangecheck``
+     - ``cell_file_overrun.sv`` drives every legal cell on both ports, then one write or read at
+       column 3, row 3
+     - that access

@@ -77,7 +77,7 @@ The test command is `make ci`, which `.ci/run` calls after installing what a fre
 lacks. It runs `signoff run --only lock,design,bench,mutants,coverage` beside the flow through global
 placement (which stops on a constraint that matches nothing, an unconstrained endpoint, an illegal
 macro or an unconnected supply), then `signoff run --early` on the placed database, the floorplan
-and scan check, and the four-state reset simulation. It took 34 minutes in a clean clone on this machine, most of it
+and scan check, the four-state reset simulation and the cell-file row check. It took 34 minutes in a clean clone on this machine, most of it
 synthesis and global placement, against an aim of 20 minutes.
 
 | Command | What it does |
@@ -88,6 +88,7 @@ synthesis and global placement, against an aim of 20 minutes.
 | `make model` | regenerates the scenario vectors from the reference model, replays them and checks the planned schedule |
 | `make lanes` | the cell count at LANES 3, 4 and 5 |
 | `make xcheck`, `make docs` | the four-state reset simulation, and a check of the documents |
+| `make rangecheck` | the testbench's runs with a check bound into the cell file that stops on any access past the last row of a column, and that check seen to fail on a bad write and a bad read (`tb/cell_file_bounds.sv`) |
 | `make signoff` | the flow to GDS, then the whole sign-off of the routed database with the project's own checks beside it; `make signoff ECO=1` runs the ECO first and signs off its revision (`make own-checks` alone runs the checks) |
 | `make views` | the hand-off views (GDS, LEF, Liberty and SPEF at each corner, netlist, SDC) in `build/views` |
 
