@@ -53,9 +53,10 @@ final: stale
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) finish
 	flow/stages.sh record $(RESULTS) "$(DONT_USE)"
 
-# ECO on the routed database of a revision, written as the revision with an 'e' appended: slew and
-# capacitance repair 10% inside the limits, setup and hold repair 5 ps past zero, then legalisation of
-# the touched cells only, rerouting of their nets, fill and the final report and GDS
+# ECO on the routed database of a revision, written as the revision with an 'e' appended. Threshold
+# swaps come first (clock skew to 70 ps at the slow corner, setup 5 ps past zero), and only where
+# they leave a violation do slew, setup and hold repair with new cells follow, with legalisation of
+# the touched cells only, rerouting of their nets and fill. Then the final report and GDS.
 ECO_VARIANT = $(FLOW_VARIANT)e
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/qrd/$(ECO_VARIANT)
 
@@ -64,7 +65,7 @@ eco: final
 	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.*
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
 	$(ORFS_COMMAND) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_CORES) ECO_BASE=../$(FLOW_VARIANT) \
-	  ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 \
+	  ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_SKEW_TARGET=70 \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	ls $(ECO_RESULTS)/6_1_fill.odb > /dev/null
 	$(ORFS_COMMAND) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_CORES) do-6_report do-gds
@@ -110,14 +111,14 @@ check-floorplan: flow-checks
 	grep "^FAIL" build/flow/check_floorplan_bad.log
 
 # sign-off of the routed database of the revision, or of its ECO with ECO=1, and the project's own
-# checks on it beside the sign-off
+# checks on it beside the sign-off; RECORD=1 writes its figures to runs/signoff.csv
 SIGNED = $(if $(filter 1,$(ECO)),$(ECO_VARIANT),$(FLOW_VARIANT))
 
 signoff: $(if $(filter 1,$(ECO)),eco,final)
 	status=0
 	scripts/own_checks.sh $(FLOW_WORK)/results/asap7/qrd/$(SIGNED) $(LOGS) > build/own-checks-$(SIGNED).log 2>&1 &
 	checks=$$!
-	signoff run signoff/qrd.toml -D rev=$(SIGNED) --out build/signoff-$(SIGNED) || status=1
+	signoff run signoff/qrd.toml -D rev=$(SIGNED) $(if $(filter 1,$(RECORD)),--record) --out build/signoff-$(SIGNED) || status=1
 	wait $$checks || status=1
 	cat build/own-checks-$(SIGNED).log
 	exit $$status

@@ -19,119 +19,148 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators
 
-# snapshot of every cell and net, to find what the repairs touch
-set cells {}
-foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+# Threshold swaps first, since the R, L and SL cells of the kit share one layout and a swap keeps
+# every wire. The clock tree is balanced at the slow corner, then setup is repaired, neither letting
+# the other's worst slack fall further.
+source $::env(FLOW_DIR)/vt_swap.tcl
+set setup_floor [expr {min([sta::worst_slack_cmd max] * 1e12, 0.0)}]
+set hold_floor [expr {min([sta::worst_slack_cmd min] * 1e12, 0.0)}]
+set swaps [vt_balance_clock slow $::env(QRD_SDC) $::env(ECO_SKEW_TARGET) $setup_floor $hold_floor 40]
+lappend swaps {*}[vt_repair_setup $::env(ECO_SETUP_MARGIN) [expr {$::env(ECO_HOLD_MARGIN) + 5}] 20]
+set report [open $::env(REPORTS_DIR)/6_eco_swaps.txt w]
+foreach swap $swaps {
+  puts $report [join $swap]
 }
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return [lsort $pins]
-}
-set nets {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set nets [$net getName] [net_pins $net]
-  }
-}
+close $report
+puts "ECO: [llength $swaps] threshold swaps"
+lassign [clock_spread slow $::env(QRD_SDC)] skew
+puts "after the swaps: clock skew $skew ps at slow"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
-remove_fillers
-global_route -start_incremental
+# new cells and routing only where the swaps leave a violation
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set electrical [string trim [sta::redirect_string_end]]
+set rebuild [expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0 || $electrical ne ""}]
+puts "ECO: [expr {$rebuild ? "repair with new cells and rerouting follows" : "no cell added, no wire changed"}]"
 
-# slew, capacitance, then setup and hold, each with a small margin over the limits
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
-
-# Cells the repairs left alone are locked while the new and resized ones are legalised, so that only
-# those move.
-set locked 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    incr locked
+if {$rebuild} {
+  # snapshot of every cell and net, to find what the repairs touch
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
   }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $cells [$inst getName]]
-      && [lindex [dict get $cells [$inst getName]] 2] eq "PLACED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# nets whose pins changed, or whose cells moved or changed size, lose their wires
-set touched_cells 0
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells $name]} {
-    incr touched_cells
-    dict set changed $name 1
-    continue
-  }
-  lassign [dict get $cells $name] master location
-  if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
-    incr touched_cells
-    dict set changed $name 1
-  }
-}
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set dirty [expr {![dict exists $nets [$net getName]] || [dict get $nets [$net getName]] ne [net_pins $net]}]
-  if {!$dirty} {
+  proc net_pins {net} {
+    set pins {}
     foreach iterm [$net getITerms] {
-      if {[dict exists $changed [[$iterm getInst] getName]]} {
-        set dirty 1
-        break
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [lsort $pins]
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set nets [$net getName] [net_pins $net]
+    }
+  }
+
+  remove_fillers
+  global_route -start_incremental
+
+  # slew, capacitance, then setup and hold, each with a small margin over the limits
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+
+  # Cells the repairs left alone are locked while the new and resized ones are legalised, so that only
+  # those move.
+  set locked 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      incr locked
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $cells [$inst getName]]
+        && [lindex [dict get $cells [$inst getName]] 2] eq "PLACED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  # nets whose pins changed, or whose cells moved or changed size, lose their wires
+  set touched_cells 0
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name]} {
+      incr touched_cells
+      dict set changed $name 1
+      continue
+    }
+    lassign [dict get $cells $name] master location
+    if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
+      incr touched_cells
+      dict set changed $name 1
+    }
+  }
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set dirty [expr {![dict exists $nets [$net getName]] || [dict get $nets [$net getName]] ne [net_pins $net]}]
+    if {!$dirty} {
+      foreach iterm [$net getITerms] {
+        if {[dict exists $changed [[$iterm getInst] getName]]} {
+          set dirty 1
+          break
+        }
       }
     }
-  }
-  if {$dirty} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    if {$dirty} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr rerouted
     }
-    incr rerouted
   }
-}
-puts "ECO: $touched_cells cells added, resized or moved, $locked held in place, $rerouted nets to reroute"
+  puts "ECO: $touched_cells cells added, resized or moved, $locked held in place, $rerouted nets to reroute"
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-# A cell placed by the ECO can take the access points of an untouched neighbour's pin, and the router
-# then stops (DRT-1231). That pin's net loses its wires too, and routing starts again.
-set attempts 0
-while {[catch {detailed_route {*}$route_args} message]} {
-  if {[incr attempts] > 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $message -> inst_name pin_name]} {
-    error $message
-  }
-  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-  puts "ECO: $inst_name/$pin_name has no access point, rerouting [$net getName]"
-  global_route -start_incremental
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
-}
-if {[repair_antennas]} {
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 
-filler_placement $::env(FILL_CELLS)
-global_connect
+  set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1]
+  if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  }
+  # A cell placed by the ECO can take the access points of an untouched neighbour's pin, and the router
+  # then stops (DRT-1231). That pin's net loses its wires too, and routing starts again.
+  set attempts 0
+  while {[catch {detailed_route {*}$route_args} message]} {
+    if {[incr attempts] > 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $message -> inst_name pin_name]} {
+      error $message
+    }
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    puts "ECO: $inst_name/$pin_name has no access point, rerouting [$net getName]"
+    global_route -start_incremental
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
+  }
+  if {[repair_antennas]} {
+    detailed_route {*}$route_args
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+
+}
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -109,6 +109,12 @@ for stage in "${stages[@]}"; do
     echo "$chain" > "$stored.pending"
     continue
   fi
+  # the flow's final report is made from its log, so a kept stage's log goes first
+  log="${results/\/results\///logs/}/$name.log"
+  if [ -f "$log" ]; then
+    touch "$log"
+    sleep 0.01
+  fi
   for output in $outputs; do
     if [ -f "$results/$output" ]; then
       touch "$results/$output"

@@ -83,7 +83,7 @@ synthesis and global placement, against an aim of 20 minutes.
 | Command | What it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow by stage; each stage saves its database under `build/flow` and is rebuilt only when the content of its inputs changes. The stages run on 8 threads (`NUM_CORES`), routing and the final stage on 12 (`ROUTE_CORES`); results repeat exactly only at the same counts. Detailed routing of run `a1` on 12 threads took 2 h 44 min and peaked at 47.7 GB, beyond the machine's 47 GB, so the machine needs swap space (about 20 GB of it was in use) |
-| `make eco` | an ECO on the routed database of the revision (`FLOW_VARIANT`), written as the revision with `e` appended: slew, setup and hold repair with small margins, legalisation of the touched cells only, rerouting of their nets, fill, the final report and the GDS (`flow/eco.tcl`) |
+| `make eco` | an ECO on the routed database of the revision (`FLOW_VARIANT`), written as the revision with `e` appended (`flow/eco.tcl`). Threshold swaps come first, since a cell's R, L and SL flavours share one layout: clock buffers until the skew at SS is 70 ps or less, then the data cells of paths with under 5 ps of setup slack. Only a violation that the swaps leave brings slew, setup and hold repair with new cells, legalisation of the touched cells only, rerouting of their nets and fill. The final report and the GDS follow |
 | `make bench`, `make mutants`, `make coverage` | the testbench, mutation and coverage runs through `signoff` |
 | `make model` | regenerates the scenario vectors from the reference model, replays them and checks the planned schedule |
 | `make lanes` | the cell count at LANES 3, 4 and 5 |
