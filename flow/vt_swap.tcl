@@ -67,7 +67,7 @@ proc vt_swap {inst master} {
 
 # Setup repair by swaps alone. On each failing path the data cell with the largest delay that has a
 # faster twin is swapped, one cell a path in each pass, unless its output has less than hold_guard of
-# hold slack.
+# hold slack. The paths are read in full before any swap, since a swap frees them.
 proc vt_repair_setup {margin hold_guard max_passes} {
   set swapped {}
   for {set pass 1} {$pass <= $max_passes} {incr pass} {
@@ -75,33 +75,37 @@ proc vt_repair_setup {margin hold_guard max_passes} {
     if {[llength $path_ends] == 0} {
       break
     }
-    set this_pass {}
+    set paths {}
     foreach path_end $path_ends {
-      set best ""
-      set best_delay 0
+      set stages {}
       set previous ""
       foreach point [get_property $path_end points] {
         set pin [get_property $point pin]
         set arrival [get_property $point arrival]
         set iterm [sta::sta_to_db_pin $pin]
         if {$previous ne "" && $iterm ne "NULL" && [$iterm isOutputSignal]} {
-          set inst [$iterm getInst]
-          set master [$inst getMaster]
-          set delay [expr {$arrival - $previous}]
-          if {![$master isSequential] && ![dict exists $this_pass [$inst getName]] && $delay > $best_delay
-              && [vt_step $master faster] ne "" && [get_property $pin slack_min] > $hold_guard} {
-            set best $inst
-            set best_delay $delay
-          }
+          lappend stages [list [expr {$arrival - $previous}] [$iterm getInst] [get_full_name $pin]]
         }
         set previous $arrival
       }
-      if {$best ne ""} {
-        set old [[$best getMaster] getName]
-        vt_swap $best [vt_step [$best getMaster] faster]
-        dict set this_pass [$best getName] 1
-        lappend swapped [list [$best getName] $old [[$best getMaster] getName]]
+      lappend paths $stages
+    }
+    set this_pass {}
+    foreach stages $paths {
+      foreach stage [lsort -real -decreasing -index 0 $stages] {
+        lassign $stage delay inst pin_name
+        set master [$inst getMaster]
+        if {![$master isSequential] && ![dict exists $this_pass [$inst getName]] && [vt_step $master faster] ne ""
+            && [get_property [get_pins $pin_name] slack_min] > $hold_guard} {
+          dict set this_pass [$inst getName] [$master getName]
+          break
+        }
       }
+    }
+    dict for {name old} $this_pass {
+      set inst [[ord::get_db_block] findInst $name]
+      vt_swap $inst [vt_step [$inst getMaster] faster]
+      lappend swapped [list $name $old [[$inst getMaster] getName]]
     }
     puts "setup swaps, pass $pass: [llength $path_ends] endpoints under [format %.1f $margin] ps, [dict size $this_pass] cells swapped"
     if {[dict size $this_pass] == 0} {
