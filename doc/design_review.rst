@@ -84,16 +84,17 @@ Findings
      - serious
      - SRAM clock pins are hung on the leaf buffers of their driving registers after clock tree
        synthesis. A0 is closed with a few ps of hold margin.
-     - ``scripts/hold_buffers.tcl`` on the routed database of run ``a1``: 2.67% of the cell
-       area with 15 ps of hold margin (1.39% with 5 ps in run ``a0``; B0 not built yet)
+     - ``scripts/hold_buffers.tcl`` on the routed database of run ``a1e``: 2.67% of the cell
+       area with 15 ps of hold margin, and hold +6.1 ps at FF in the whole sign-off run (1.39%
+       with 5 ps in run ``a0``; B0 not built yet)
    * - 10
      - Sign-off fed along the whole M9 straps reads under 1% drop and hides the block's own drop
        under real bumps.
      - serious
      - Each rail is fed at points on the M9 straps at a 50 um bump pitch.
      - sign-off check ``ir`` with the feed points that ``flow/feed_points.tcl`` writes into
-       ``signoff/qrd.toml``, run ``a1``: 2.46% on VSS and 1.87% on VDD, passes (11.8% and 6.7%
-       with the sparser grid of run ``a0``)
+       ``signoff/qrd.toml``, whole sign-off run of run ``a1e``: 2.46% on VSS and 1.87% on VDD,
+       passes (11.8% and 6.7% with the sparser grid of run ``a0``)
    * - 11
      - An extension pair also needs the new user's identity row at the new column, so it has 40
        boundary operations, not 39.
@@ -112,15 +113,15 @@ Findings
      - moderate
      - The clock tree is built for 60 ps at typical. The SDC keeps 150 ps.
      - sign-off check ``clocks`` and ``scripts/clock_skew.tcl`` on the routed database of run
-       ``a0``: ``clocks`` passes with 29.7 ps at the register clock pins at TT. The skew at SS is
-       open, 85.9 ps in run ``a0`` and 93.2 ps in run ``a1``
+       ``a1e``: ``clocks`` passes with 23.2 ps at the register clock pins at TT, and the skew at SS
+       is 67.0 ps, passes (93.2 ps in run ``a1`` before its ECO)
    * - 14
      - The first die estimate left out the extra area of scan flops.
      - moderate
      - Included. The die is resized after the first synthesis, at RTL freeze and after run
        ``a0``, whose repair and tree grew the cells by 8% rather than 15%.
      - ``make check-floorplan`` on the placed database, and ``scripts/utilisation.tcl`` on the
-       final database of run ``a1``: 52.18%, passes (48.72% in run ``a0``)
+       final database of run ``a1e``: 52.18%, passes (48.72% in run ``a0``)
 
 Cases of the second reading
 ---------------------------

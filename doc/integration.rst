@@ -7,14 +7,16 @@ scheduler, and one instance serves one 100 MHz carrier. The block is a single fl
 ports, formats and registers are specified in ``doc/interface.rst``, and its floorplan, power
 grid and budgets in ``doc/spec.rst``.
 
-This revision (A0, run ``a0``) is routed and streamed to GDS, and it is not signed off. The open
-items are listed at the end.
+This revision (A, run ``a1e``: run ``a1`` with its ECO) is routed and streamed to GDS, and every
+check of its whole sign-off run passes but one. It is not signed off. The open items are listed at
+the end.
 
 Views
 -----
 
-The flow writes its products under ``build/flow/results/asap7/qrd/a0``. The SDC files of the two
-modes are kept in the repository.
+The flow writes its products under ``build/flow/results/asap7/qrd/a1``, and the ECO under
+``build/flow/results/asap7/qrd/a1e``. The SDC files of the two modes are kept in the
+repository.
 
 .. list-table::
    :header-rows: 1
@@ -57,8 +59,9 @@ Hand-off views
 --------------
 
 ``make views`` writes the views that chip integration needs into ``build/views``. They are
-taken from the routed database of the variant ``FLOW_VARIANT`` (``a0`` unless set), that is
-``6_final.odb`` and ``6_final.gds`` under ``build/flow/results/asap7/qrd/a0``. The target does not
+taken from the routed database of the variant ``FLOW_VARIANT``, that is ``6_final.odb`` and
+``6_final.gds`` under ``build/flow/results/asap7/qrd/FLOW_VARIANT``; the signed revision is
+``make views FLOW_VARIANT=a1e``. The target does not
 run the flow. It stops with an error when either file is missing, when a tool reports an error,
 or when a view fails its own check. Each file is written under a temporary name and renamed only
 after its step has ended without error, so any file present in ``build/views`` is complete. The
@@ -357,32 +360,26 @@ Power
    * - SRAMs in all
      - 32 mW
      - estimate
-   * - standard cells, workload
-     - not measured
-     - sign-off power check on the routed database
+   * - whole block, workload
+     - 130.4 mW
+     - sign-off power check of run ``a1e`` at TT, activity of ``+test=workload``
    * - standard cells, idle
-     - at most 15% of the workload figure
-     - target, not measured
+     - 13.89% of the workload figure
+     - ``scripts/idle_power.sh`` on run ``a1e`` (limit 15%)
 
-The standard-cell power will be measured on the final netlist with the activity of the
-testbench's sustained workload. Until then the block's power is known only for its SRAMs, and
-that figure is an estimate.
+The workload figure is measured on the final netlist with the activity of the testbench's
+sustained workload. The SRAM part of it rests on their typical-only views and is an estimate.
 
 Open items
 ----------
 
-The A0 layout of run ``a0`` (``runs/a0-route.rst``) is routed and streamed, and passes LVS, the
-gate-level simulation, the netlist equivalence and the crossing checks. The block is not signed
-off. The items below are open, each with its figure in ``signoff/pending``:
+The A layout of run ``a1e`` (``runs/a1-route.rst``, ``runs/a1e-eco.rst``) is routed and streamed,
+and its whole sign-off run passes every check but ``rtl``: setup +12.5 ps at SS, hold +6.1 ps at
+FF, skew 67.0 ps, static drop 2.46%, DRC on the sampled windows, LVS, gate-level simulation,
+netlist equivalence and crossings. The block is not signed off. The items below are open:
 
-* setup at SS misses by 7.5 ps on 8 endpoints and hold at FF by 3.8 ps on 16 endpoints
-* 36 to 44 pins exceed the 250 ps transition limit, and ``scan_in[11]`` has no port buffer
-* static drop reaches 11.8% on VSS and 6.7% on VDD at clock buffers beside the SRAM columns,
-  against 3%
-* the skew within clk is 85.9 ps at SS, against 80 ps
-* the sign-off check ``rtl`` leaves 279 registers and 64 SRAM inputs unmatched to the RTL
-* DRC finds M6 wider than 640 nm at the east edges of the channel bank columns and one V7
-  enclosure, and one M3 spacing violation remains after detailed routing
+* the sign-off check ``rtl`` leaves 279 registers and 64 SRAM inputs unmatched to the RTL, since
+  synthesis renames flip-flops of widened memories (figure in ``signoff/pending``)
 * the B0 revision (hold uncertainty 10 ps, data transition 180 ps), which has no script yet
 
 The synthesised netlist has about 133,000 cells, 2.7 times the 50,000 of the requirements.

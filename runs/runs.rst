@@ -3,8 +3,8 @@ Runs
 
 Each run named here has a record in this folder. Slack is at the slow corner (SS, 5% derate,
 31 ps uncertainty, scan flops and clock gates in). Up to run ``final`` it is taken with estimated
-wires and ideal clocks, and hold is the worst hold slack with ideal clocks. For runs ``a0`` and
-``a1`` both come from sign-off on the routed and extracted layout, hold at FF. Area is the
+wires and ideal clocks, and hold is the worst hold slack with ideal clocks. For runs ``a0``,
+``a1`` and ``a1e`` both come from sign-off on the routed and extracted layout, hold at FF. Area is the
 standard-cell area of the synthesised netlist with the SRAMs.
 
 .. list-table::
@@ -90,3 +90,13 @@ standard-cell area of the synthesised netlist with the SRAMs.
      - 0
      - 23,599
      - ``a1-route.rst``
+   * - a1e
+     - 8c06bbb
+     - ECO on ``a1`` (8 clock buffers to SLVT), whole sign-off
+     - 12.5
+     - 0
+     - 6.1
+     - 0
+     - 0
+     - 23,599
+     - ``a1e-eco.rst``

@@ -18,35 +18,36 @@ and rate unit (brown) east and north, the interfaces (cyan) at the north and sou
 
 ## Targets and results
 
-The figures come from commit 8c06bbb (RTL, frozen) with the flow of commit 6ef0d5e, run `a1`
-(runs/a1-route.rst), on the routed and extracted layout unless another run is named. Run `a1` was
-signed off in groups of checks run side by side (`signoff run --only`), not in one whole run.
+The figures come from commit 8c06bbb (RTL, frozen) with the flow of commit 6ef0d5e (run `a1`,
+runs/a1-route.rst) and the ECO of commit 7de3b17 (run `a1e`, runs/a1e-eco.rst), from the whole
+sign-off run of run `a1e` on the routed and extracted layout unless another run is named. The ECO
+changed eight clock buffers to SLVT and no wire, so the layout is run `a1`'s.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk setup at SS (5% OCV, 31 ps) | no negative slack | -10.6 ps, 2 endpoints, -12.5 ps in all | `a1` |
-| hold at FF, func and shift | no negative slack | +0.8 ps | `a1` |
+| clk setup at SS (5% OCV, 31 ps) | no negative slack | +12.5 ps | `a1e` |
+| hold at FF, func and shift | no negative slack | +6.1 ps | `a1e` |
 | 8-user evaluation, steady state | at most 550 cycles | 509 cycles | bench `+test=workload` |
 | two-candidate extension of a 7-user prefix | at most 286 cycles | 258 cycles | bench `+test=workload` |
 | testbench against the model | every run passes | 12 of 12 runs | `make bench` |
-| gate-level simulation | every run passes | passes on the synthesised and final netlists | `a1` |
+| gate-level simulation | every run passes | passes on the synthesised and final netlists | `a1e` |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `make mutants` |
 | coverage | 90% of lines and branches | 99.5% of lines, 98.5% of branches | `make coverage` |
 | cells | about 50,000 | 132,660 at LANES 4 | `place-750` synthesis (runs/synth-sizing.rst) |
-| utilisation | 50% to 54% on the final database | 52.18% | `a1` |
-| skew within clk | at most 80 ps | 93.2 ps at SS, 76.9 at TT, 67.8 at FF | `a1` |
-| register clock pin transition at TT | at most 60 ps | 29.7 ps; the `clocks` check of run `a1` had not ended at this commit | `a0` |
-| hold buffers | under 8% of cell area | 2.67% | `a1` |
-| SLVT share | at most 35% | 6.25% | `a1` |
-| transitions | 250 ps data | worst 240.6 ps at SS, every port buffered | `a1` |
-| static IR drop | at most 3% | 2.46% VSS, 1.87% VDD | `a1` |
-| idle standard-cell power against the workload's, TT | at most 15% | 14.05% (9.09 mW idle); not measured on run `a1` yet | `a0` |
-| scan shift through all 12 chains | 0 failing | 0 failing | `a1` |
-| LVS | pass | pass | `a1` |
-| DRC | pass | pass on 105 of 522 windows | `a1` |
-| detailed routing | no violation | 0 violations; sign-off's `routing` check of run `a1` had not ended at this commit | `a1` |
-| RTL against the final netlist (`rtl`) | pass | 279 registers and 64 SRAM inputs unmatched, cause found | `a1` |
-| sign-off | SIGNOFF PASS | not signed off; open items in `signoff/pending` | `a1` |
+| utilisation | 50% to 54% on the final database | 52.18% | `a1e` |
+| skew within clk | at most 80 ps | 67.0 ps at SS | `a1e` |
+| register clock pin transition at TT | at most 60 ps | 23.2 ps | `a1e` |
+| hold buffers | under 8% of cell area | 2.67% | `a1e` |
+| SLVT share | at most 35% | 6.26% | `a1e` |
+| transitions | 250 ps data | worst 240.6 ps at SS, every port buffered | `a1e` |
+| static IR drop | at most 3% | 2.46% VSS, 1.87% VDD | `a1e` |
+| idle standard-cell power against the workload's, TT | at most 15% | 13.89% | `a1e` |
+| scan shift through all 12 chains | 0 failing | 0 failing | `a1e` |
+| LVS | pass | pass | `a1e` |
+| DRC | pass | pass on 105 of 522 windows | `a1e` |
+| detailed routing | no violation | 0 violations, 0 opens, 0 shorts | `a1e` |
+| RTL against the final netlist (`rtl`) | pass | 279 registers and 64 SRAM inputs unmatched, cause found | `a1e` |
+| sign-off | SIGNOFF PASS | not signed off; `rtl` open in `signoff/pending` | `a1e` |
 
 ## State
 
@@ -54,16 +55,19 @@ Closed: the specification, the reference model, the full-size RTL at its through
 testbench with mutants and coverage, the constraints of both modes, placement on the designed
 floorplan, the clock tree with the root clock gates at the clk pin and the SRAMs on leaf buffers
 of their own, routing without violations, the power grid (static drop within 3%), hold,
-transitions, utilisation and LVS (runs/a0-route.rst, runs/a1-route.rst).
+transitions, utilisation and LVS (runs/a0-route.rst, runs/a1-route.rst), and setup and clock skew
+after the ECO (runs/a1e-eco.rst). Every check of the whole sign-off run of run `a1e` passes but
+`rtl`.
 
-RTL freeze: commit 8c06bbb. The clock tree and routing runs called for no RTL change.
+RTL freeze: commit 8c06bbb. The clock tree, routing and ECO runs called for no RTL change.
 
-Open: every check listed in `signoff/pending` with its figure, and the B0 revision. The design is
-not signed off. Two setup endpoints miss by up to 10.6 ps, which the ECO stage (`make eco`) is
-written for but has not yet run on run `a1`. The `rtl` check pairs some flip-flops with the wrong
-RTL elements because synthesis widens the memories that it infers from unpacked arrays. The
-design is about 2.7 times the requirements' 50,000 cells at every lane count
-(runs/synth-sizing.rst). Four lanes are kept because three cannot meet the 550-cycle limit.
+Open: the `rtl` check, listed in `signoff/pending` with its figure, and the B0 revision. The design
+is not signed off. The `rtl` check pairs some flip-flops with the wrong RTL elements because
+synthesis widens the memories that it infers from unpacked arrays. The flow now maps those arrays
+to flip-flops before the memory pass (`flow/array_map.tcl`), which passed the check on a trial
+synthesis, and run `a2` (the default `FLOW_VARIANT`) is being built with it. The design is about 2.7 times
+the requirements' 50,000 cells at every lane count (runs/synth-sizing.rst). Four lanes are kept
+because three cannot meet the 550-cycle limit.
 
 ## Building
 
@@ -89,7 +93,7 @@ synthesis and global placement, against an aim of 20 minutes.
 | `make lanes` | the cell count at LANES 3, 4 and 5 |
 | `make xcheck`, `make docs` | the four-state reset simulation, and a check of the documents |
 | `make rangecheck` | the testbench's runs with a check bound into the cell file that stops on any access past the last row of a column, and that check seen to fail on a bad write and a bad read (`tb/cell_file_bounds.sv`) |
-| `make signoff` | the flow to GDS, then the whole sign-off of the routed database with the project's own checks beside it; `make signoff ECO=1` runs the ECO first and signs off its revision (`make own-checks` alone runs the checks) |
+| `make signoff` | the flow to GDS, then the whole sign-off of the routed database with the project's own checks beside it; `make signoff ECO=1` runs the ECO first and signs off its revision, and `RECORD=1` writes the run's figures to `runs/signoff.csv` (`make own-checks` alone runs the checks). The whole sign-off run of run `a1e` took 66 minutes |
 | `make views` | the hand-off views (GDS, LEF, Liberty and SPEF at each corner, netlist, SDC) in `build/views` |
 
 ## Documents
