@@ -3,7 +3,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_VARIANT ?= a1
+FLOW_VARIANT ?= a2
 NUM_CORES ?= 8
 # Detailed routing takes most of the run. At 14 threads run a0 peaked at 46 GB of the machine's 47,
 # so it gets 12.

@@ -15,6 +15,9 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
+# register arrays mapped before the memory pass, so that each flip-flop keeps its element's name
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/array_map.tcl
+
 # ABC maps for 750 ps rather than the 1017 ps period, because it otherwise lets every path grow to
 # the full period: 1017 less 31 ps uncertainty, 50 ps of derate, about 90 ps of setup and
 # clock-to-output and about 100 ps of wire leaves about 750 ps of logic

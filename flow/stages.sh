@@ -12,7 +12,7 @@ cd "$(dirname "$0")/.."
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 stages=(
-  "1_synth|design.json $rtl constraints/qrd_func.sdc|clock_period.txt 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc"
+  "1_synth|design.json $rtl constraints/qrd_func.sdc flow/array_map.tcl|clock_period.txt 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc"
   "2_1_floorplan|config:floorplan flow/scan_swap.tcl|2_1_floorplan.odb 2_1_floorplan.sdc"
   "2_2_floorplan_macro|flow/macro_place.tcl|2_2_floorplan_macro.odb"
   "2_3_floorplan_tapcell|flow/tapcell.tcl|2_3_floorplan_tapcell.odb"
