@@ -56,7 +56,9 @@ The whole sign-off ran on run ``a1e`` (``signoff run signoff/qrd.toml -D rev=a1e
 minutes, with the project's own checks beside it. Its figures are in ``runs/signoff.csv``. Every
 check passed except ``rtl``, which stays open with the same figures as runs ``a0`` and ``a1``, and
 three rows of ``signoff/pending`` (slack, routing, record) that nothing failed any more and that
-the run therefore rejected. Those rows were removed and the whole run was made again.
+the run therefore rejected. With those rows removed, the whole run was made again on 4 cores beside
+other work (``-j 4``, 126 minutes). It ended ``SIGNOFF OPEN`` with 28 checks passed, ``rtl`` open,
+and ``record`` passing on all 19 figures against ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -101,3 +103,12 @@ the run therefore rejected. Those rows were removed and the whole run was made a
 The swaps were judged on the functional mode only. Shift mode shares the tree, and sign-off found
 its hold at +6.1 ps and its setup at +716 ps. The SRAM clock pins load the tree with their typical
 view at every corner, so the SRAM share of the skew at SS and FF is an estimate.
+
+B0 outlook
+----------
+
+The same database read with the B0 figures (10 ps of hold uncertainty on clk and hclk, 180 ps
+transition on every net) still meets hold, with +1.1 ps at FF and 4 endpoints within 5 ps, since
+hold was repaired with a 15 ps margin. The transition limit is broken on 868 pins, the worst at
+240.6 ps (``_168238_/A2``), so the B0 ECO is mainly slew repair with new buffers and rerouting of
+their nets. This was read with OpenROAD on the functional SDC, not with sign-off.

@@ -56,8 +56,8 @@ testbench with mutants and coverage, the constraints of both modes, placement on
 floorplan, the clock tree with the root clock gates at the clk pin and the SRAMs on leaf buffers
 of their own, routing without violations, the power grid (static drop within 3%), hold,
 transitions, utilisation and LVS (runs/a0-route.rst, runs/a1-route.rst), and setup and clock skew
-after the ECO (runs/a1e-eco.rst). Every check of the whole sign-off run of run `a1e` passes but
-`rtl`.
+after the ECO (runs/a1e-eco.rst). The whole sign-off run of run `a1e` ends `SIGNOFF OPEN`: every
+check passes but `rtl`, and its figures are recorded in runs/signoff.csv.
 
 RTL freeze: commit 8c06bbb. The clock tree, routing and ECO runs called for no RTL change.
 
@@ -65,7 +65,10 @@ Open: the `rtl` check, listed in `signoff/pending` with its figure, and the B0 r
 is not signed off. The `rtl` check pairs some flip-flops with the wrong RTL elements because
 synthesis widens the memories that it infers from unpacked arrays. The flow now maps those arrays
 to flip-flops before the memory pass (`flow/array_map.tcl`), which passed the check on a trial
-synthesis, and run `a2` (the default `FLOW_VARIANT`) is being built with it. The design is about 2.7 times
+synthesis, and run `a2` (the default `FLOW_VARIANT`) is being built with it: synthesised (131,689
+cells), placed, clock tree and global routing without overflow, detailed routing not ended. Read
+with the B0 figures, run `a1e` still meets hold (+1.1 ps at FF) but has 868 pins over the 180 ps
+transition limit (runs/a1e-eco.rst). The design is about 2.7 times
 the requirements' 50,000 cells at every lane count (runs/synth-sizing.rst). Four lanes are kept
 because three cannot meet the 550-cycle limit.
 
