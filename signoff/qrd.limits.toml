@@ -74,3 +74,8 @@ max = 550
 [[goal]]
 figure = "bench_pair_cycles"
 max = 286
+
+# outline at 52% utilisation of the frozen RTL: 179.2 x 286.72 um (1.6:1)
+[[goal]]
+figure = "die_area_um2"
+max = 51381
