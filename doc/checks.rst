@@ -226,3 +226,96 @@ Each check must reject an input kept in ``tests/cases/checks/``. The Tcl scripts
      - ``cell_file_overrun.sv`` drives every legal cell on both ports, then one write or read at
        column 3, row 3
      - that access
+
+Mutants
+-------
+
+The mutants check of ``signoff`` (``make mutants``) replaces a drawn mutant when a proof shows that
+it changes no output, and counts it as a survivor when the proof is still open after about a
+minute. The default draw leaves two survivors. One of them changes no output but stays open,
+because the proof needs an invariant that spans the sequencer and the rate unit. The reasoning is
+given here. The other delays some results by a few cycles and stands as a known weakness of the
+testbench.
+
+Rate clock gate held open
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant holds the enable of ``u_gate_rate.u_icg`` (``enable | rst`` at ``rtl/clk_gate.sv:10``)
+at 1, so the rate unit sees every clk edge. With the gate in place the unit misses an edge only
+when ``gate_rate`` is 0. The sequencer registers ``gate_rate`` from ``desc_valid || busy``, so
+every edge that the mutant adds follows a cycle in which both were 0. Reset and ``scan_en`` open
+the gate in both designs.
+
+The rate unit is idle at each added edge. ``busy`` is 0 only when no job is active and
+``record_valid``, ``words_valid``, ``finalize_count`` and ``outstanding`` are all 0.
+``outstanding`` counts the records that the rate unit has taken less the results that it has passed
+to ``res_out``. A record is taken only in ``IDLE``, and ``FINISH`` returns to ``IDLE`` at the edge
+that sets ``result_valid``, which must be clear before. ``outstanding`` therefore counts one for a
+state other than ``IDLE`` and one for ``result_valid``, and at 0 the unit is in ``IDLE`` with
+``result_valid`` and ``store_valid`` (``words_valid``) low. ``record_valid`` rises only from the
+record builder, which runs while the head job is active, or from ``error_send`` and ``swap_send``,
+which need ``desc_valid``. It is still 0 in the cycle before the added edge, so no record is
+offered there.
+
+At an added edge no register with a load condition changes. The state stays ``IDLE``,
+``result_valid`` and ``store_valid`` stay 0, and the job fields load only on a taken record.
+``layer``, ``rate_sum`` and ``sinr`` load on a taken record or in ``LAYER_STORE``, the result
+fields on an unload, and ``noise``, ``noise_mantissa``, ``noise_shift``, ``log_noise``,
+``log_layer``, ``positive`` and ``exponent`` only in their own states. Every output of the unit
+(``job_ready``, ``result_valid``, ``result_data``, ``store_valid``, ``store_bank`` and
+``store_words``) comes from these registers.
+
+Only the registers that load at every edge can differ: ``operand``, ``mantissa``, ``shift``,
+``log_base``, ``log_step``, ``log_fraction``, ``log_exponent``, ``remainder``, ``quotient``,
+``step_count`` and ``gain``. Each job writes them again before it reads them. ``operand`` takes
+the noise in ``NOISE_SQUARE`` and the layer's D at the following edges, and ``mantissa``,
+``shift`` and the table registers follow one and two edges later, before ``NOISE_TABLE``,
+``NOISE_LOG`` and ``LAYER_D`` read them. Each layer sets ``remainder`` and ``step_count`` in
+``LAYER_LOG`` before ``LAYER_DIVIDE`` reads them, shifts all 11 bits of ``quotient`` in its 12
+division cycles, and computes ``gain`` again from ``log_layer`` and ``log_noise`` before
+``LAYER_STORE``. A record with an error status, and a swap, go from ``IDLE`` to ``FINISH`` and
+read none of them. No output of the block can differ. With the mutant on, each of the twelve
+bench runs returns every result in the same cycle and with the same content as the design.
+
+Result record held back
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 93 of the control draw sets bit 0 of ``d_wait[1]`` at every boundary operation (the
+``if (op_issue)`` assignment at ``rtl/sequencer.sv:1010``). ``d_wait`` holds back the result record
+of a job until its last boundary operation has written D. It counts down from ``D_WAIT`` (11
+cycles) for each of the two job slots. With the mutant the count of slot 1 reaches zero only in a
+cycle in which the boundary unit issues nothing, so the record of a job in slot 1 (every second
+job) waits, after its own 11 cycles, until the other job's boundary operations pause. Jobs in slot
+0 are not affected.
+
+No result content, order or status changes, and neither do the counters, STATUS or the prefix
+state. All twelve runs pass with the mutant on. In the runs below, results leave at the same cycle
+or later:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Largest delay (cycles)
+   * - ``smoke``
+     - 2
+   * - ``workload``
+     - 5 for an evaluation, 9 for a store
+   * - ``longstall``
+     - 9
+   * - ``rst_clk``
+     - 5
+
+In the runs with random gaps or backpressure the later results move the random streams, so
+results there leave earlier or later by more (by hundreds of cycles in the ``stalls`` runs), with
+the same content. ``FIGURE group_cycles`` stays at 509 and ``FIGURE pair_cycles`` at 258.
+
+The specification fixes the content and order of results, the stream handshake and when the
+counters and events change. For time it gives throughput alone, as steady-state cycles per job
+against limits of 550 and 286, and results do not depend on the schedule. Neither the plan nor
+``model/schedule.py``, which places the boundary operations and the lane work but not the rate
+unit or the result stream, gives a latency from a job's start or last operation to its result. A
+delay of at most 9 cycles on every second job leaves both throughput figures unchanged and far
+inside their limits. A latency check would have to take its figure from the present RTL, so none
+is written. The mutant therefore survives, and a change that delays results by a few cycles
+without lowering throughput is not seen by the testbench.
