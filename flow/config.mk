@@ -81,6 +81,8 @@ export TNS_END_PERCENT = 100
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# skew aim at SS for the threshold swaps on the tree, on estimated wires; the ECO keeps 70 ps on extracted ones
+export CTS_SKEW_TARGET = 60
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export QRD_SDC = $(SDC_FILE)
 # the tree before its repair, to restart flow/post_cts.tcl from
@@ -91,6 +93,8 @@ export CTS_SNAPSHOTS = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+# the router's violations after every pass, to see where the first passes spend their time
+export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -drc_report_iter_step 1 -verbose 1
 
 # final
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final_report.tcl

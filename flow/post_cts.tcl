@@ -119,6 +119,20 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(QRD_SDC)
 estimate_parasitics -placement
+
+# The builder balances the free-running register branch against the gated ones with delay buffers and
+# overshoots (26 ps late at SS in run a1), so the tree is balanced here by threshold swaps on its
+# buffers. Setup and hold repair follow, so neither slack bars a swap.
+source $::env(FLOW_DIR)/vt_swap.tcl
+set ::clock_spread_estimate 1
+report_clock_spread slow $::env(QRD_SDC) "before balancing"
+set swaps [vt_balance_clock slow $::env(QRD_SDC) $::env(CTS_SKEW_TARGET) -1e6 -1e6 25]
+set report [open $::env(REPORTS_DIR)/4_clock_swaps.txt w]
+foreach swap $swaps {
+  puts $report [join $swap]
+}
+close $report
+report_clock_spread slow $::env(QRD_SDC) "after [llength $swaps] swaps"
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \

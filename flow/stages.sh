@@ -22,7 +22,7 @@ stages=(
   "3_3_place_gp|flow/scan_stitch.tcl flow/check_timing.tcl|3_3_place_gp.odb"
   "3_4_place_resized||3_4_place_resized.odb"
   "3_5_place_dp|flow/report_placed.tcl|3_5_place_dp.odb 3_place.odb 3_place.sdc"
-  "4_1_cts|config:cts flow/pre_cts.tcl flow/post_cts.tcl|4_1_cts.odb 4_cts.odb 4_cts.sdc"
+  "4_1_cts|config:cts flow/pre_cts.tcl flow/post_cts.tcl flow/vt_swap.tcl|4_1_cts.odb 4_cts.odb 4_cts.sdc"
   "5_1_grt|config:route flow/pre_global_route.tcl|5_1_grt.odb 5_1_grt.sdc"
   "5_2_route||5_2_route.odb"
   "5_3_fillcell||5_3_fillcell.odb 5_route.odb 5_route.sdc"

@@ -124,11 +124,15 @@ proc clock_spread {corner sdc} {
   set report [sta::redirect_string_end]
   read_sdc $sdc
   set_propagated_clock [all_clocks]
+  # wires estimated from placement are dropped with the constraints, so they are estimated again
+  if {[info exists ::clock_spread_estimate]} {
+    estimate_parasitics -placement
+  }
   if {![regexp {rise -> rise\s+min\s+max\s+\S+\s+\S+ source latency\s+(\S+)\s+network latency (\S+)\s+(\S+) network latency (\S+)\s+-+\s+\S+\s+\S+ latency\s+(\S+) skew} \
       $report -> early early_pin late late_pin skew]} {
     error "cannot read the latency report at $corner:\n$report"
   }
-  return [list $skew $early_pin $late_pin]
+  return [list $skew $early_pin $late_pin $early $late]
 }
 
 # buffers and inverters from a clock pin up to the root, root first
@@ -157,6 +161,19 @@ proc clock_chain {pin_name} {
     }
   }
   return $chain
+}
+
+# the earliest and latest clock pins with their arrivals and the tree cells on the way
+proc report_clock_spread {corner sdc title} {
+  lassign [clock_spread $corner $sdc] skew early_pin late_pin early late
+  puts "clock tree $title: skew $skew ps at $corner"
+  foreach {which pin latency} [list earliest $early_pin $early latest $late_pin $late] {
+    set names {}
+    foreach inst [clock_chain $pin] {
+      lappend names "[$inst getName] ([[$inst getMaster] getName])"
+    }
+    puts "  $which $pin at $latency ps through [join $names {, }]"
+  }
 }
 
 # Skew repair by swaps alone. The buffer nearest the root that only the latest pin's branch passes
