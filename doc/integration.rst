@@ -7,65 +7,47 @@ scheduler, and one instance serves one 100 MHz carrier. The block is a single fl
 ports, formats and registers are specified in ``doc/interface.rst``, and its floorplan, power
 grid and budgets in ``doc/spec.rst``.
 
-This revision (A, run ``a1e``: run ``a1`` with its ECO) is routed and streamed to GDS, and every
-check of its whole sign-off run passes but one. It is not signed off. The open items are listed at
-the end.
+Revisions
+---------
+
+Two revisions of the block ship. They have the same RTL, outline, pins, macros and clock tree,
+so one abstract and one pin order serve both. They differ in their hold uncertainty and data
+transition limit, and therefore in the cells that repair added and in their timing models and
+constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 22 34
+
+   * - Revision
+     - Database
+     - Limits
+     - Constraints
+   * - A0
+     - run ``a2`` with its ECO, ``build/flow/results/asap7/qrd/a2e``
+     - hold uncertainty 5 ps, data transition 250 ps
+     - ``constraints/qrd_func.sdc``, ``constraints/qrd_shift.sdc``
+   * - B0
+     - ECO of A0's routed database, ``build/flow/results/asap7/qrd/b0``
+     - hold uncertainty 10 ps, data transition 180 ps
+     - ``constraints/qrd_b0_func.sdc``, ``constraints/qrd_b0_shift.sdc``
+
+B0 follows the foundry's B0 reliability guidance, and every other figure of B0 is A0's. Its ECO
+may resize cells and add buffers, and moves at most 3% of the instances. The clock tree, the
+macros, the pins and the outline are those of A0, and ``signoff/qrd_b0.toml`` holds the tree, the
+pins, their order and the outline to A0's database. A0 is signed off with ``signoff/qrd.toml``
+and B0 with ``signoff/qrd_b0.toml``, and the result of each run is recorded in ``runs/``.
 
 Views
 -----
 
-The flow writes its products under ``build/flow/results/asap7/qrd/a1``, and the ECO under
-``build/flow/results/asap7/qrd/a1e``. The SDC files of the two modes are kept in the
-repository.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 46 36
-
-   * - View
-     - File
-     - Built by
-   * - GDS
-     - ``6_final.gds``
-     - ``make final``
-   * - DEF
-     - ``6_final.def``
-     - ``make final``
-   * - netlist
-     - ``6_final.v``
-     - ``make final``
-   * - SPEF
-     - ``6_final.spef``, extracted with the kit's rules
-     - ``make final``
-   * - SDC
-     - ``constraints/qrd_func.sdc``, ``constraints/qrd_shift.sdc``
-     - in the repository
-   * - LEF abstract
-     - ``build/views/qrd.lef``
-     - ``make views``
-   * - Liberty timing models
-     - ``build/views/qrd_slow.lib``, ``qrd_fast.lib``, ``qrd_typical.lib``
-     - ``make views``
-   * - pin order
-     - the pin placement of ``flow/pin_place.tcl``, read from ``qrd.lef``
-     - ``make views``
-
-Both SDC files read ``/opt/signoff/sdc.tcl``, the sign-off tool's procedures that count port
-delays from the mean clock arrival at the block's registers. A timing session outside the project
-must have that file or replace each ``at_mean_arrival`` call by ``-clock`` and the clock's name,
-which is what it gives before the clock tree is built.
-
-Hand-off views
---------------
-
-``make views`` writes the views that chip integration needs into ``build/views``. They are
-taken from the routed database of the variant ``FLOW_VARIANT``, that is ``6_final.odb`` and
-``6_final.gds`` under ``build/flow/results/asap7/qrd/FLOW_VARIANT``; the signed revision is
-``make views FLOW_VARIANT=a1e``. The target does not
-run the flow. It stops with an error when either file is missing, when a tool reports an error,
-or when a view fails its own check. Each file is written under a temporary name and renamed only
-after its step has ended without error, so any file present in ``build/views`` is complete. The
-OpenROAD logs are kept in ``build/views/logs``.
+``make views`` writes the hand-off views of both revisions, A0 into ``build/views/a0`` and B0
+into ``build/views/b0``. ``make views-a0`` and ``make views-b0`` write one revision. Each view
+is taken from the revision's ``6_final.odb`` and ``6_final.gds``, and the target does not run the
+flow. It stops with an error when either file is missing, when a tool reports an error, or when
+a view fails its own check. Each file is written under a temporary name and renamed only after
+its step has ended without error, so any file present in a revision's folder is complete. The
+OpenROAD logs are kept in its ``logs`` folder. None of these files is kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -83,33 +65,56 @@ OpenROAD logs are kept in ``build/views/logs``.
    * - ``qrd.v``
      - netlist
      - ``write_verilog`` from the database, without the cells that have no signal pin
+   * - ``qrd_pins.csv``
+     - pin order
+     - ``flow/views_pins.tcl``, by query of the database
    * - ``qrd_func.sdc``, ``qrd_shift.sdc``
      - constraints of the two modes
-     - copies of ``constraints/``
+     - ``write_sdc`` after the revision's SDC is read with the built tree
    * - ``qrd_slow.lib``, ``qrd_fast.lib``, ``qrd_typical.lib``
      - timing models of the ``func`` mode
-     - ``write_timing_model``
+     - ``write_timing_model``, one session for each corner
    * - ``qrd_slow.spef``, ``qrd_fast.spef``, ``qrd_typical.spef``
      - parasitics
      - ``extract_parasitics`` with the kit's OpenRCX rules
    * - ``qrd_func_model.sdc``
      - constraints of the timing models
-     - ``constraints/qrd_func.sdc`` without ``set_driving_cell``
+     - ``qrd_func.sdc`` without ``set_driving_cell``
    * - ``MANIFEST.txt``
      - list of the files above
-     - corner, source and SHA-256 of every file
+     - revision, corner, source and SHA-256 of every file
 
-Abstract
-~~~~~~~~
+Abstract and netlist
+~~~~~~~~~~~~~~~~~~~~
 
 The abstract blocks every layer that carries a shape, M1 to M9, over the whole outline of the
-block. The parent can therefore reach only the pins and must not route across the block. Signal
-pins lie on M4 and M6 at the west edge and on M5 and M7 at the north and south edges. ``VDD`` and
-``VSS`` are the M9 straps, with ``USE POWER`` and ``USE GROUND``, and the step fails when either
-net has no such pin on M9.
+block. The parent can therefore reach only the pins and must not route across the block. ``VDD``
+and ``VSS`` are the M9 straps, with ``USE POWER`` and ``USE GROUND``, and the step fails when
+either net has no such pin on M9.
 
 The netlist is written from the same database. Tap cells, fillers and decaps are left out because
 they have no signal pin.
+
+Constraints
+~~~~~~~~~~~
+
+The SDC files in ``constraints/`` count each port budget from the mean clock arrival at the
+block's registers. They read ``/opt/signoff/sdc.tcl``, the sign-off tool's procedures, which
+choose the register nearest that mean once the tree is built, so they are not plain SDC. The
+hand-off SDC of each mode is therefore written by the tool. The revision's SDC is read against
+the routed database with all three corners loaded and the clocks propagated, and ``write_sdc``
+writes what it set. Each budget is then a number in ps with ``-reference_pin`` naming the clock
+pin of that register. ``qrd_func.sdc`` and ``qrd_shift.sdc`` are complete without any other file.
+Times are in ps and capacitances in fF, the units of the ASAP7 libraries, and the files carry no
+``set_units``. The derates of the SRAMs appear once for each corner because every corner reads
+the SRAM views.
+
+``scripts/check_sdc.tcl`` evaluates a written file in a Tcl interpreter that holds only the
+standard SDC commands and their object queries (``get_ports``, ``all_clocks`` and the like, and
+``list``). A Tcl variable, a procedure, ``set``, ``expr``, ``source``, argument expansion or any
+command outside SDC fails the check, which prints the line of each. The step fails unless both
+written files pass. Before them the check is run on ``tests/cases/checks/sdc_tcl.sdc``, which
+holds seven such commands, and the step fails if the check passes it.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -137,12 +142,11 @@ the target runs. The slow and fast corners take the lists that the flow times wi
 typical corner takes the platform's TT list. The step stops if any placed cell with a signal pin
 has no timing view.
 
-Each corner is written in its own OpenROAD session. The session extracts the routed database,
-writes the corner's SPEF and reads it back, then reads ``qrd_func_model.sdc`` with propagated
-clocks and writes the model. The kit's extraction rules describe a single process corner, so the
-three SPEF files hold the same parasitics. Two corners must never share a session, because the
-fast model then takes the slow clock-to-output and the parent loses the hold checks at the
-block's inputs.
+Each corner is written in its own OpenROAD session, which reads the corner's SPEF and
+``qrd_func_model.sdc`` with propagated clocks. Two corners must never share a session, because
+the fast model then takes the slow clock-to-output and the parent loses the hold checks at the
+block's inputs. The kit's extraction rules describe a single process corner, so the three SPEF
+files hold the same parasitics.
 
 The models describe the ``func`` mode only. ``scan_en`` is held at 0 by case analysis, so the
 scan shift has no arcs in them. ``write_timing_model`` adds the delay of the clock port's driving
@@ -155,61 +159,70 @@ Options
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 34 44
+   :widths: 30 34 36
 
    * - Variable
      - Default
      - Use
-   * - ``VIEWS_ODB``
-     - ``$(RESULTS)/6_final.odb``
-     - database to take the views from
-   * - ``VIEWS_GDS``
-     - ``$(RESULTS)/6_final.gds``
-     - layout to copy
+   * - ``VIEWS_REVISIONS``
+     - ``a0 b0``
+     - revisions written by ``make views``
+   * - ``VIEWS_RESULTS_a0``, ``VIEWS_RESULTS_b0``
+     - the results folders of the ECO of ``FLOW_VARIANT`` and of ``b0``
+     - folder that holds the revision's ``6_final.odb`` and ``6_final.gds``
+   * - ``VIEWS_FUNC_SDC_a0``, ``VIEWS_SHIFT_SDC_a0`` and the same for ``b0``
+     - the files in the table of revisions
+     - constraints of each mode
    * - ``VIEWS_DIR``
      - ``build/views``
-     - output folder
+     - output folder, with one folder for each revision
    * - ``VIEWS_CORNERS``
      - ``slow fast typical``
      - corners to model
    * - ``VIEWS_EXTRACT``
      - ``1``
      - 0 estimates the wires from placement and writes no SPEF
+   * - ``VIEWS_ODB``, ``VIEWS_GDS``
+     - the revision's files
+     - another database or layout, for ``make views-a0`` or ``make views-b0``
    * - ``NUM_CORES``
      - as for the flow
      - threads of each OpenROAD session
 
 ``VIEWS_EXTRACT=0`` serves only to try the scripts on a placed database, which has no wires to
-extract. Its models are not hand-off views, and the manifest says so.
+extract, for example
+``make views-a0 VIEWS_DIR=/tmp/views VIEWS_ODB=3_place.odb VIEWS_GDS=dummy.gds VIEWS_EXTRACT=0``.
+Its views are not hand-off views, and the manifest says so.
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 22 22 22 22
+   :widths: 12 20 18 30 20
 
    * - Clock
      - Frequency
      - Period
-     - Uncertainty setup / hold
+     - Uncertainty setup / hold, A0 and B0
      - Port edge
    * - ``clk``
      - 983.04 MHz
      - 1017.25 ps
-     - 31 / 5 ps
+     - 31 / 5 ps, 31 / 10 ps
      - south
    * - ``hclk``
      - 400 MHz
      - 2500 ps
-     - 75 / 5 ps
+     - 75 / 5 ps, 75 / 10 ps
      - south
 
 ``clk`` is eight times the 122.88 MHz sample rate and ``hclk`` is the fabric clock. The two are
 asynchronous, and every path between them ends on a two-stage synchroniser or on data held
-stable by a four-phase handshake. The block builds its own clock trees from the two ports, and
-the five clock gates of clk sit near its root. The insertion delay is not known until the tree
-is built.
+stable by a four-phase handshake. The SoC may therefore run them from unrelated sources. The
+block builds its own clock trees from the two ports, and the five clock gates of clk sit near its
+root. Its insertion delay at each corner is in the timing models, and the parent must balance
+its own registers that exchange data with the block against it.
 
 Resets
 ------
@@ -220,13 +233,19 @@ stages in its own domain, and the internal reset ends 2 to 3 cycles of that doma
 the input rises. A reset must be held for at least four cycles of its own clock, and both may be
 asserted together at power-up.
 
-Two windows matter to the SoC:
+While a domain's internal reset is active, none of its ports accepts a transfer. ``s_ch_tready``,
+``s_desc_tready`` and ``m_res_tvalid`` are 0 while the engine reset is active. Two windows
+matter to the SoC:
 
 * A channel beat or descriptor offered in the 2 to 3 clk cycles after ``rst_n`` falls may be
   accepted and is then lost with the rest of the engine state.
-* An AHB master must not start a transfer while ``hresetn`` is low. A transfer in the first hclk
-  cycle after ``hresetn`` rises is held with ``s_ahb_hreadyout`` low until the internal reset
-  ends, and is then performed.
+* An AHB master must not start a transfer while ``hresetn`` is low, because such a transfer is
+  held for at most three cycles and is dropped if the reset lasts longer.
+
+An access in the first cycle after a reset ends is served. A beat or descriptor that has been
+offered since the first clk cycle after ``rst_n`` rises is taken as soon as its ``tready``
+rises. An AHB transfer in the first hclk cycle after ``hresetn`` rises is held with
+``s_ahb_hreadyout`` low until the internal reset ends, and is then performed.
 
 ``rst_n`` alone clears the engine and drops its jobs and results. ``hresetn`` alone clears the
 registers, and the engine finishes every descriptor it has accepted. ``doc/interface.rst``
@@ -262,27 +281,82 @@ run at 100 MHz. Capture cycles run with ``scan_en`` at 0 and are timed as the fu
 
    * - Chains
      - Clock
-     - Length in the a0 placement
+     - Length in run ``a2``, and so in A0 and B0
    * - 0 to 10
      - ``clk``
-     - 1,462 or 1,463 flip-flops each
+     - 1,494 or 1,495 flip-flops each
    * - 11
      - ``hclk``
      - 186 flip-flops
 
 No chain crosses clocks, so the chains have no lockup latch. The chains are stitched after global
 placement in location order, and their lengths change with every synthesis. The stitching step
-prints each chain's length and its first and last flip-flop. The ASAP7 scan flip-flop has only
+prints each chain's length and its first and last flip-flop in the log of global placement
+(``3_3_place_gp.log``). The B0 ECO leaves the chains as they are. The ASAP7 scan flip-flop has only
 an inverted output, so a chain of odd length returns its input inverted. Scan ports are timed
 with 400 ps outside in ``func`` and 4000 ps outside in ``shift``, scan chain 11 against hclk and
 the others against clk.
+
+Pins
+----
+
+Every signal pin lies on the west, north or south edge. ``flow/pin_place.tcl`` assigns each port to an
+edge by its name, and the pin placer spreads the pins along that edge. The east edge has no
+pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 54 16 18
+
+   * - Edge
+     - Ports
+     - Layers allowed
+     - Pins
+   * - west
+     - ``s_ch_*``, facing the channel estimator
+     - M4, M6
+     - 67
+   * - north
+     - ``s_desc_*``, ``m_res_*``, facing the scheduler
+     - M5, M7
+     - 197
+   * - south
+     - ``s_ahb_*``, ``irq``, ``clk``, ``rst_n``, ``hclk``, ``hresetn``, ``scan_*``
+     - M5, M7
+     - 116
+
+``qrd_pins.csv`` gives the pin order of a revision as the database holds it, with one row for
+every pin and these columns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Column
+     - Content
+   * - ``pin``
+     - port name, one row for each bit
+   * - ``edge``
+     - ``N``, ``E``, ``S`` or ``W``, or ``-`` for a supply strap
+   * - ``layer``
+     - metal layer of the pin shape
+   * - ``x_um``, ``y_um``
+     - centre of the pin shape from the block's lower left corner
+   * - ``order``
+     - position along the edge, from 1, counted from west to east on the north and south edges
+       and from south to north on the west and east edges. Supply straps are counted from west
+       to east.
+
+The script stops if a signal port has other than one pin shape, is not placed, or does not touch
+the die edge. The pin order of B0 must equal A0's, and sign-off holds B0 to it.
 
 Ports
 -----
 
 Every output is driven by a register. Port delays count from the mean clock arrival at the
 block's registers, and every minimum delay is 0. The constraints drive each input with a
-``BUFx4_ASAP7_75t_R`` and load each output with 10 fF.
+``BUFx4_ASAP7_75t_R`` and load each output with 10 fF. The figures are the same in both
+revisions.
 
 .. list-table::
    :header-rows: 1
@@ -319,9 +393,9 @@ block's registers, and every minimum delay is 0. The constraints drive each inpu
      - south
      -
 
-The reverse handshake of each stream takes its interface's figure. The west and east edges use
-M4 and M6 for pins, and the north and south edges M5 and M7. The east edge has no pins. Signal
-routing inside the block stays on M1 to M7, and M8 and M9 carry only its supply.
+The reverse handshake of each stream takes its interface's figure. The data transition limit is
+250 ps in A0 and 180 ps in B0, and 150 ps on clock paths in both. Signal routing inside the block
+stays on M1 to M7, and M8 and M9 carry only its supply.
 
 Supplies
 --------
@@ -330,16 +404,20 @@ The block has one supply pair, VDD and VSS, at 0.7 V nominal and 0.63 V at the s
 supply pins are the vertical M9 straps, 1.96 um wide and running the height of the core, at a
 6 um pitch for each net. The 30 VSS straps are centred at x = 4.08 + 6 n um (n = 0 to 29) and the
 29 VDD straps at x = 7.08 + 6 n um (n = 0 to 28), measured from the block's lower left corner.
+``qrd_pins.csv`` lists every strap.
 
-The block's static drop is analysed with each rail fed at points on a 50 um bump pitch.
-VDD points lie on the grid (25 + 50 i, 25 + 50 j) um, VSS points are offset from them by 25 um in
-both directions, and each point is moved along x to the nearest M9 strap of its net. The SoC must
-connect its bumps, or its own grid, to the block's M9 straps at that pitch or closer. A sparser
-connection gives a larger drop than the block's figure.
+The block's static drop is analysed with each rail fed at points on a 50 um bump grid. VDD points
+lie on the grid (25 + 50 i, 25 + 50 j) um, VSS points are offset from them by 25 um in both
+directions, and each point is moved along x to the nearest M9 strap of its net. That gives 24
+VDD and 15 VSS points, listed under ``[power]`` in ``signoff/qrd.toml``. The SoC must connect
+its VDD and VSS bumps, or its own grid, to the block's M9 straps at that pitch or closer. A
+sparser connection gives a larger drop than the block's figure.
 
-Within the block the static drop is limited to 3% of the supply, 21 mV on each rail. The SoC's
-own drop from its bumps to the M9 straps adds to it, so the SoC's budget must leave the block its
-3%.
+The drops of the SoC and the block add. Sign-off holds the block to 3% of the supply (21 mV) on
+each rail, from the bump points to the cells, and the measured figure of each revision is in its
+sign-off record in ``runs/``. Where the SoC holds the whole path from its supply to the cells to
+3%, the block's measured figure is the block's share, and the SoC's bumps and grid may take only
+the rest.
 
 Power
 -----
@@ -361,25 +439,36 @@ Power
      - 32 mW
      - estimate
    * - whole block, workload
-     - 130.4 mW
-     - sign-off power check of run ``a1e`` at TT, activity of ``+test=workload``
+     - sign-off record of the revision
+     - sign-off power check at TT, activity of ``+test=workload``
    * - standard cells, idle
-     - 13.89% of the workload figure
-     - ``scripts/idle_power.sh`` on run ``a1e`` (limit 15%)
+     - record of the revision, limit 15% of the workload figure
+     - ``scripts/idle_power.sh`` on the revision's final database
 
-The workload figure is measured on the final netlist with the activity of the testbench's
-sustained workload. The SRAM part of it rests on their typical-only views and is an estimate.
+The SRAMs have typical-only timing and power views, so several figures of the block are
+estimates:
+
+* the SRAM power and the SRAM part of the static drop, which rest on the assumed figures above
+* every SRAM timing arc at the slow and fast corners, including those in ``qrd_slow.lib`` and
+  ``qrd_fast.lib``, which take the typical view with a derate of 10% in place of the 5% on the
+  standard cells
+* the SRAM share of the clock skew at SS and FF, since the SRAM clock pins load the tree with
+  their typical view
+
+Rebuilding
+----------
+
+The repository rebuilds both revisions from its own checkout and the installed tools.
+``make signoff`` builds A0 (the flow of run ``a2`` to GDS and its ECO) and signs it off, then
+builds B0 as an ECO of A0's routed database and signs it off at B0's limits. ``make views`` then
+writes the views of both. ``make b0`` rebuilds B0 alone from an existing A0 database, and
+``make views-a0`` or ``make views-b0`` rewrites the views of one revision.
 
 Open items
 ----------
 
-The A layout of run ``a1e`` (``runs/a1-route.rst``, ``runs/a1e-eco.rst``) is routed and streamed,
-and its whole sign-off run passes every check but ``rtl``: setup +12.5 ps at SS, hold +6.1 ps at
-FF, skew 67.0 ps, static drop 2.46%, DRC on the sampled windows, LVS, gate-level simulation,
-netlist equivalence and crossings. The block is not signed off. The items below are open:
-
-* the sign-off check ``rtl`` leaves 279 registers and 64 SRAM inputs unmatched to the RTL, since
-  synthesis renames flip-flops of widened memories (figure in ``signoff/pending``)
-* the B0 revision (hold uncertainty 10 ps, data transition 180 ps), which has no script yet
-
-The synthesised netlist has about 133,000 cells, 2.7 times the 50,000 of the requirements.
+The routed databases of A0 and B0, and therefore their sign-off runs and views, are not yet
+built. Their figures will be recorded in ``runs/`` and ``runs/signoff.csv``. The sign-off check
+``rtl`` of the earlier run ``a1e`` left 279 registers and 64 SRAM inputs unmatched to the RTL,
+since synthesis renamed flip-flops of widened memories (``signoff/pending``). Run ``a2`` maps
+the register arrays before the memory pass, which passed the check on a trial synthesis.

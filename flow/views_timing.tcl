@@ -1,5 +1,8 @@
 source $::env(VIEWS_PLATFORM_TCL)
 
+if {[llength $::env(VIEWS_LIBERTY)] == 0} {
+  utl::error FLW 75 "corner $::env(VIEWS_CORNER) has no libraries (corners: slow fast typical)"
+}
 foreach file $::env(VIEWS_LIBERTY) {
   read_liberty $file
 }
@@ -28,9 +31,6 @@ if {[llength $untimed]} {
 
 # parasitics
 if {$::env(VIEWS_EXTRACT)} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(VIEWS_RCX_RULES)
-  write_spef $::env(VIEWS_SPEF)
   read_spef $::env(VIEWS_SPEF)
 } else {
   puts "VIEWS_EXTRACT=0, for tests only: wires estimated from placement, no extraction and no SPEF"
@@ -39,8 +39,7 @@ if {$::env(VIEWS_EXTRACT)} {
 }
 report_parasitic_annotation
 
-# constraints, with the port budgets counted from the built tree
-set ::clock_tree_built 1
+# The constraints are the written ones, whose port budgets already refer to registers of the built tree.
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 
