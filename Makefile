@@ -8,6 +8,8 @@ NUM_CORES ?= 8
 # Detailed routing takes most of the run. At 14 threads run a0 peaked at 46 GB of the machine's 47,
 # so it gets 12.
 ROUTE_CORES ?= 12
+# memory and swap that detailed routing needs at ROUTE_CORES threads; the route stage stops before it otherwise
+ROUTE_MEMORY_GB ?= 52
 FLOW_WORK := $(CURDIR)/build/flow
 RESULTS = $(FLOW_WORK)/results/asap7/qrd/$(FLOW_VARIANT)
 LOGS = $(FLOW_WORK)/logs/asap7/qrd/$(FLOW_VARIANT)
@@ -19,13 +21,14 @@ ORFS_COMMAND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONF
 ORFS = $(ORFS_COMMAND) FLOW_VARIANT=$(FLOW_VARIANT) $(FLOW_OPTIONS)
 
 .PHONY: all synth floorplan place cts route final eco stale lanes flow-checks early check-floorplan ci ci-signoff \
-	signoff own-checks model bench mutants coverage xcheck rangecheck docs clean-flow
+	signoff signoff-a0 own-checks model bench mutants coverage xcheck rangecheck route-memory docs clean-flow
 
 all: final
 
 include flow/views.mk
 
-# flow stages, each restarted only where its inputs changed
+# flow stages, each restarted only where its inputs changed, each after the one before it at its own
+# thread count (so that a run repeats), and detailed routing only after the memory check
 stale:
 	flow/stages.sh check $(RESULTS) "$(DONT_USE)"
 
@@ -33,23 +36,28 @@ synth: stale
 	$(ORFS) synth
 	flow/stages.sh record $(RESULTS) "$(DONT_USE)"
 
-floorplan: stale
+floorplan: synth
 	$(ORFS) floorplan
 	flow/stages.sh record $(RESULTS) "$(DONT_USE)"
 
-place: stale
+place: floorplan
 	$(ORFS) place
 	flow/stages.sh record $(RESULTS) "$(DONT_USE)"
 
-cts: stale
+cts: place
 	$(ORFS) cts
 	flow/stages.sh record $(RESULTS) "$(DONT_USE)"
 
-route: stale
+route: cts
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) grt
+	flow/stages.sh record $(RESULTS) "$(DONT_USE)"
+	if [ ! -f $(RESULTS)/5_2_route.odb ]; then
+	  scripts/route_memory.sh $(ROUTE_MEMORY_GB) $(ROUTE_CORES)
+	fi
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) route
 	flow/stages.sh record $(RESULTS) "$(DONT_USE)"
 
-final: stale
+final: route
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) finish
 	flow/stages.sh record $(RESULTS) "$(DONT_USE)"
 
@@ -69,6 +77,11 @@ eco: final
 	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	ls $(ECO_RESULTS)/6_1_fill.odb > /dev/null
 	$(ORFS_COMMAND) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_CORES) do-6_report do-gds
+
+# the A0 revision that is signed off, and on whose routed database B0 starts
+SIGNED = $(if $(filter 1,$(ECO)),$(ECO_VARIANT),$(FLOW_VARIANT))
+
+include flow/b0.mk
 
 # cell count at each accepted lane count, the parameter set on the synthesis command line (make -j3 lanes)
 LANE_COUNTS = 3 4 5
@@ -110,11 +123,21 @@ check-floorplan: flow-checks
 	fi
 	grep "^FAIL" build/flow/check_floorplan_bad.log
 
-# sign-off of the routed database of the revision, or of its ECO with ECO=1, and the project's own
-# checks on it beside the sign-off; RECORD=1 writes its figures to runs/signoff.csv
-SIGNED = $(if $(filter 1,$(ECO)),$(ECO_VARIANT),$(FLOW_VARIANT))
-
+# Sign-off of both revisions. A0 is the routed database of the revision, or of its ECO with ECO=1;
+# RECORD=1 writes the figures of each to runs/signoff.csv. A0 is signed off, with the project's own
+# checks beside it, while B0 is built on A0's routed database and then signed off with its own checks.
+# Both logs are printed at the end, and a fail in either fails the target.
 signoff: $(if $(filter 1,$(ECO)),eco,final)
+	mkdir -p build
+	status=0
+	$(MAKE) --no-print-directory signoff-a0 > build/signoff-a0.log 2>&1 &
+	a0=$$!
+	$(MAKE) --no-print-directory signoff-b0 > build/signoff-b0.log 2>&1 || status=1
+	wait $$a0 || status=1
+	cat build/signoff-a0.log build/signoff-b0.log
+	exit $$status
+
+signoff-a0: $(if $(filter 1,$(ECO)),eco,final)
 	status=0
 	scripts/own_checks.sh $(FLOW_WORK)/results/asap7/qrd/$(SIGNED) $(LOGS) > build/own-checks-$(SIGNED).log 2>&1 &
 	checks=$$!
@@ -207,27 +230,52 @@ ci-signoff:
 	signoff run signoff/qrd.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci
 
 # CI places its own variant without timing- and routability-driven global placement, which none of its
-# checks needs, and runs the sign-off of the RTL beside the flow.
+# checks needs. The steps that need no flow result run beside the flow, and early beside check-floorplan
+# once the flow has placed. Steps in the background write their logs to build/ci, printed after the flow.
 CI_OPTIONS = FLOW_VARIANT=ci FLOW_OPTIONS="GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0"
+CI_MAKE = $(MAKE) --no-print-directory $(CI_OPTIONS)
 
 ci:
-	mkdir -p build
-	$(MAKE) --no-print-directory ci-signoff > build/ci-signoff.log 2>&1 &
-	signoff_job=$$!
-	failed=0
-	for step in flow-checks early check-floorplan xcheck rangecheck; do
-	  if ! $(MAKE) --no-print-directory $(CI_OPTIONS) $$step; then
-	    failed=$$((failed + 1))
-	    echo "make $$step failed"
-	  fi
+	rm -rf build/ci
+	mkdir -p build/ci
+	declare -A jobs
+	background=(ci-signoff xcheck rangecheck route-memory)
+	for step in "$${background[@]}"; do
+	  $(CI_MAKE) $$step > build/ci/$$step.log 2>&1 &
+	  jobs[$$step]=$$!
 	done
-	if ! wait $$signoff_job; then
-	  failed=$$((failed + 1))
-	  echo "make ci-signoff failed"
+
+	failed=()
+	if $(CI_MAKE) flow-checks; then
+	  # Both steps name flow-checks as a prerequisite. It is up to date here, and two runs of it at once
+	  # would race on the stage records, so -o keeps it from running again.
+	  $(CI_MAKE) -o flow-checks early > build/ci/early.log 2>&1 &
+	  jobs[early]=$$!
+	  background+=(early)
+	  $(CI_MAKE) -o flow-checks check-floorplan || failed+=(check-floorplan)
+	else
+	  failed+=(flow-checks early check-floorplan)
 	fi
-	cat build/ci-signoff.log
-	echo "$$failed steps failed"
-	[ $$failed -eq 0 ]
+
+	for step in "$${background[@]}"; do
+	  wait $${jobs[$$step]} || failed+=($$step)
+	  cat build/ci/$$step.log
+	done
+	for step in "$${failed[@]}"; do
+	  echo "make $$step failed"
+	done
+	echo "$${#failed[@]} steps failed"
+	[ $${#failed[@]} -eq 0 ]
+
+# the memory check before detailed routing, seen to stop on a machine of 47 GB without swap
+route-memory:
+	mkdir -p build
+	if MEMINFO=tests/cases/checks/meminfo_no_swap.txt scripts/route_memory.sh $(ROUTE_MEMORY_GB) $(ROUTE_CORES) \
+	    > build/route_memory_bad.log; then
+	  echo "the memory check let detailed routing start on 47 GB without swap"
+	  exit 1
+	fi
+	grep "needs about $(ROUTE_MEMORY_GB) GB" build/route_memory_bad.log
 
 clean-flow:
 	rm -rf $(FLOW_WORK)/*/asap7/qrd/$(FLOW_VARIANT)

@@ -44,6 +44,11 @@ input, a tool that stops or a report line that cannot be read is a failure.
      - standard-cell power while idle, over that of the workload, at TT
      - 15%
      - final netlist and routed database
+   * - ``frozen_tree``
+     - macros and clock-tree cells whose master, place, orientation or status differ from the
+       start database, and clock nets with other pins
+     - 0
+     - routed database of an ECO revision (B0) and the database it started from
 
 Commands
 --------
@@ -61,13 +66,17 @@ log folders of the revision (``build/flow/results/asap7/qrd/a0`` and the matchin
    DATABASE=$RESULTS/6_final.odb openroad -no_init -no_splash -exit scripts/hold_buffers.tcl
    DATABASE=$RESULTS/6_final.odb openroad -no_init -no_splash -exit scripts/slvt_share.tcl
    scripts/idle_power.sh $RESULTS/6_final.v $RESULTS/6_final.odb
+   DATABASE=$RESULTS/6_final.odb BASE=$START/6_final.odb \
+     openroad -no_init -no_splash -exit scripts/frozen_tree.tcl
 
-``make own-checks`` runs them all on the final database of the revision (``scripts/own_checks.sh``),
-and ``make signoff`` runs them after the sign-off. A failing check whose name has a row in
-``signoff/pending`` counts as open there, any other failure fails the target.
+``START`` is the result folder of the revision that an ECO revision started from.
+``make own-checks`` runs all but ``frozen_tree`` on the final database of the revision
+(``scripts/own_checks.sh``), and ``make signoff`` runs them beside the sign-off of each revision,
+``frozen_tree`` on B0 only. A failing check whose name has a row in ``signoff/pending`` counts
+as open there, any other failure fails the target.
 
-Products and logs go to ``build/checks/``. ``idle_power.sh`` gives Verilator and OpenROAD the
-number of threads in ``THREADS`` (3 by default).
+Products and logs go to ``build/checks/REVISION/``. ``idle_power.sh`` gives Verilator and
+OpenROAD the number of threads in ``THREADS`` (3 by default).
 
 Four-state reset check
 ----------------------
@@ -168,6 +177,19 @@ Every standard cell counts once, clock-tree, repair and hold buffers included. M
 and decap are not counted. The figure is the share of cells whose master ends in
 ``_ASAP7_75t_SL``.
 
+Frozen clock tree
+-----------------
+
+B0 is an ECO of A0's routed database in which the clock tree and the macros stay as they are.
+``signoff``'s ``[frozen]`` table keeps the clock tree's cells, places and sinks; this check names
+what moved or changed in terms of the start database. The clock nets are those of signal type
+CLOCK in the start database, and the clock-tree cells are the cells that drive them. Each macro
+and each such cell must keep its master, location, orientation and placement status, and each
+clock net the same pins; a clock net that is missing or new fails. A clock net whose wires the
+router moved around a new neighbour, with the same pins, is counted in ``FIGURE
+clock_nets_rerouted`` and named, and does not fail the check. The start database must hold the 12
+macros and at least one clock net driven by a cell.
+
 Idle power
 ----------
 
@@ -222,6 +244,10 @@ Each check must reject an input kept in ``tests/cases/checks/``. The Tcl scripts
    * - ``idle_power``
      - ``open_clock_gates.sed`` ties the enable of every clock gate high in a copy of the netlist
      - above 15%
+   * - ``frozen_tree``
+     - ``frozen_tree_moved.tcl`` moves channel bank 0's SRAM up by one row and swaps the first
+       clock buffer to its SLVT twin
+     - both cells named
    * - ``rangecheck``
      - ``cell_file_overrun.sv`` drives every legal cell on both ports, then one write or read at
        column 3, row 3

@@ -7,7 +7,10 @@ export PLATFORM = asap7
 export SKIP_REPORT_METRICS = 1
 
 # synthesis
-export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))'))
+# read once: a recursive variable would run python at every reference
+ifndef VERILOG_FILES
+export VERILOG_FILES := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))'))
+endif
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_DIR)/constraints/qrd_func.sdc
 export CORNER = WC

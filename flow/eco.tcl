@@ -46,24 +46,10 @@ set rebuild [expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] 
 puts "ECO: [expr {$rebuild ? "repair with new cells and rerouting follows" : "no cell added, no wire changed"}]"
 
 if {$rebuild} {
+  source $::env(FLOW_DIR)/eco_steps.tcl
   # snapshot of every cell and net, to find what the repairs touch
-  set cells {}
-  foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-  }
-  proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    return [lsort $pins]
-  }
-  set nets {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      dict set nets [$net getName] [net_pins $net]
-    }
-  }
+  set snapshot [eco_snapshot]
+  set cells [dict get $snapshot cells]
 
   remove_fillers
   global_route -start_incremental
@@ -73,64 +59,23 @@ if {$rebuild} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
 
-  # Cells the repairs left alone are locked while the new and resized ones are legalised, so that only
-  # those move.
-  set locked 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      incr locked
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $cells [$inst getName]]
-        && [lindex [dict get $cells [$inst getName]] 2] eq "PLACED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
+  set locked [eco_legalise $snapshot]
 
   # nets whose pins changed, or whose cells moved or changed size, lose their wires
-  set touched_cells 0
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $cells $name]} {
-      incr touched_cells
       dict set changed $name 1
       continue
     }
     lassign [dict get $cells $name] master location
     if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
-      incr touched_cells
       dict set changed $name 1
     }
   }
-  set rerouted 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set dirty [expr {![dict exists $nets [$net getName]] || [dict get $nets [$net getName]] ne [net_pins $net]}]
-    if {!$dirty} {
-      foreach iterm [$net getITerms] {
-        if {[dict exists $changed [[$iterm getInst] getName]]} {
-          set dirty 1
-          break
-        }
-      }
-    }
-    if {$dirty} {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      incr rerouted
-    }
-  }
-  puts "ECO: $touched_cells cells added, resized or moved, $locked held in place, $rerouted nets to reroute"
+  set rerouted [eco_destroy_wires $snapshot $changed]
+  puts "ECO: [dict size $changed] cells added, resized or moved, $locked held in place, $rerouted nets to reroute"
 
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
 
@@ -138,29 +83,7 @@ if {$rebuild} {
   if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
   }
-  # A cell placed by the ECO can take the access points of an untouched neighbour's pin, and the router
-  # then stops (DRT-1231). That pin's net loses its wires too, and routing starts again.
-  set attempts 0
-  while {[catch {detailed_route {*}$route_args} message]} {
-    if {[incr attempts] > 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $message -> inst_name pin_name]} {
-      error $message
-    }
-    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-    puts "ECO: $inst_name/$pin_name has no access point, rerouting [$net getName]"
-    global_route -start_incremental
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
-  }
-  if {[repair_antennas]} {
-    detailed_route {*}$route_args
-  }
-  check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
-
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-
+  eco_route 6_eco $route_args
 }
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

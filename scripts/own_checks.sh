@@ -1,13 +1,15 @@
 #!/bin/bash
-# usage: scripts/own_checks.sh RESULTS LOGS
-# Runs the project's own checks on the final database of a revision. A failing check whose name has a
-# row in signoff/pending counts as open, any other failure fails the run.
+# usage: scripts/own_checks.sh RESULTS LOGS [START]
+# Runs the project's own checks on the final database of a revision. An ECO revision also gets the
+# database it started from, against which its macros and clock tree are compared. A failing check
+# whose name has a row in signoff/pending counts as open, any other failure fails the run.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 results=${1:?results folder}
 logs=${2:?logs folder}
-out=build/checks
+start=${3:-}
+out=build/checks/$(basename $results)
 mkdir -p $out
 
 run_check() {
@@ -40,6 +42,10 @@ DATABASE=$results/6_final.odb SDC=constraints/qrd_func.sdc run_check clock_skew 
 DATABASE=$results/6_final.odb run_check hold_buffers openroad_check scripts/hold_buffers.tcl || failed=$((failed + 1))
 DATABASE=$results/6_final.odb run_check slvt_share openroad_check scripts/slvt_share.tcl || failed=$((failed + 1))
 run_check idle_power scripts/idle_power.sh $results/6_final.v $results/6_final.odb || failed=$((failed + 1))
+if [ -n "$start" ]; then
+  DATABASE=$results/6_final.odb BASE=$start run_check frozen_tree openroad_check scripts/frozen_tree.tcl \
+    || failed=$((failed + 1))
+fi
 
 printf '%s\n' "${summary[@]}"
 echo "$failed own checks failed"

@@ -1,0 +1,36 @@
+# Revision B0 is an ECO of the routed database of the A0 revision that is signed off (unless B0_BASE
+# names another) to B0's hold uncertainty and transition limit, with its own constraints. The clock tree and
+# the macros stay, new and resized cells alone are legalised, and only their nets are rerouted. Then
+# the final report and GDS.
+B0_VARIANT = b0
+B0_BASE ?= $(SIGNED)
+B0_RESULTS = $(FLOW_WORK)/results/asap7/qrd/$(B0_VARIANT)
+B0_START = $(FLOW_WORK)/results/asap7/qrd/$(B0_BASE)
+
+.PHONY: b0 signoff-b0
+
+# A0 is made only where its database is missing.
+$(B0_START)/6_final.odb:
+	$(MAKE) --no-print-directory $(if $(filter $(ECO_VARIANT),$(B0_BASE)),eco,final)
+
+b0: $(B0_START)/6_final.odb
+	mkdir -p $(B0_RESULTS)
+	rm -f $(B0_RESULTS)/6_1_fill.* $(B0_RESULTS)/6_final.*
+	cp $(B0_START)/1_2_yosys.v $(B0_START)/1_2_yosys.sdc $(B0_RESULTS)/
+	$(ORFS_COMMAND) FLOW_VARIANT=$(B0_VARIANT) NUM_CORES=$(ROUTE_CORES) ECO_BASE=../$(B0_BASE) \
+	  B0_SDC_FUNC=$(CURDIR)/constraints/qrd_b0_func.sdc B0_SDC_SHIFT=$(CURDIR)/constraints/qrd_b0_shift.sdc \
+	  B0_SLEW_MARGIN=10 B0_SETUP_MARGIN=20 B0_HOLD_MARGIN=5 \
+	  RUN_SCRIPT=$(CURDIR)/flow/b0_eco.tcl RUN_LOG_NAME_STEM=6_0_b0_eco run
+	ls $(B0_RESULTS)/6_1_fill.odb > /dev/null
+	$(ORFS_COMMAND) FLOW_VARIANT=$(B0_VARIANT) NUM_CORES=$(ROUTE_CORES) do-6_report do-gds
+
+# sign-off of B0 at its own limits, with the project's own checks beside it
+signoff-b0: b0
+	status=0
+	scripts/own_checks.sh $(B0_RESULTS) $(LOGS) $(B0_START)/6_final.odb > build/own-checks-$(B0_VARIANT).log 2>&1 &
+	checks=$$!
+	signoff run signoff/qrd_b0.toml -D base=$(B0_BASE) $(if $(filter 1,$(RECORD)),--record) \
+	  --out build/signoff-$(B0_VARIANT) || status=1
+	wait $$checks || status=1
+	cat build/own-checks-$(B0_VARIANT).log
+	exit $$status

@@ -1,0 +1,103 @@
+# Steps that the ECO stages (flow/eco.tcl for A0, flow/b0_eco.tcl for B0) share: a snapshot of the
+# cells and nets before the repairs, legalisation of the new and resized cells only, removal of the
+# wires of the nets that the repairs touched, and detailed routing of those nets.
+
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
+# dict: cells -> {name {master location status}}, nets -> {name pins}
+proc eco_snapshot {} {
+  set block [ord::get_db_block]
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set nets [$net getName] [eco_net_pins $net]
+    }
+  }
+  return [dict create cells $cells nets $nets]
+}
+
+# Cells that the repairs left alone (same master, placed) are locked while the others are legalised,
+# so that only new and resized cells can move. Returns the number held in place.
+proc eco_legalise {snapshot} {
+  set cells [dict get $snapshot cells]
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  return [llength $locked]
+}
+
+# A net loses its wires where its pins changed, or where one of its cells is in the dict 'changed'
+# (new, moved, or of another layout). Returns the number of such nets.
+proc eco_destroy_wires {snapshot changed} {
+  set nets [dict get $snapshot nets]
+  set rerouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set dirty [expr {![dict exists $nets [$net getName]] || [dict get $nets [$net getName]] ne [eco_net_pins $net]}]
+    foreach iterm [$net getITerms] {
+      if {$dirty} {
+        break
+      }
+      set dirty [dict exists $changed [[$iterm getInst] getName]]
+    }
+    if {$dirty} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr rerouted
+    }
+  }
+  return $rerouted
+}
+
+# Detailed routing of the nets without wires, then antenna repair, fill and supplies. A placed cell
+# can take the access points of an untouched neighbour's pin, and the router then stops with DRT-1231:
+# that pin's net loses its wires as well, and routing starts again, at most four times. Returns the
+# number of nets rerouted that way. 'stem' names the reports.
+proc eco_route {stem route_args} {
+  set block [ord::get_db_block]
+  set congestion $::env(REPORTS_DIR)/${stem}_congestion.rpt
+  set extra 0
+  while {[catch {detailed_route {*}$route_args} message]} {
+    if {$extra >= 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $message -> inst_name pin_name]} {
+      error $message
+    }
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    puts "$stem: $inst_name/$pin_name has no access point, rerouting [$net getName]"
+    global_route -start_incremental
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr extra
+    global_route -end_incremental -congestion_report_file $congestion
+  }
+  if {[repair_antennas]} {
+    detailed_route {*}$route_args
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  return $extra
+}

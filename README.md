@@ -81,11 +81,18 @@ off. The project's own checks (`scripts/`, described in `doc/checks.rst`) cover 
 `signoff` does not measure.
 
 The test command is `make ci`, which `.ci/run` calls after installing what a fresh machine
-lacks. It runs `signoff run --only lock,design,bench,mutants,coverage` beside the flow through global
-placement (which stops on a constraint that matches nothing, an unconstrained endpoint, an illegal
-macro or an unconnected supply), then `signoff run --early` on the placed database, the floorplan
-and scan check, the four-state reset simulation and the cell-file row check. It took 34 minutes in a clean clone on this machine, most of it
-synthesis and global placement, against an aim of 20 minutes.
+lacks. It runs the flow through global placement (which stops on a constraint that matches
+nothing, an unconstrained endpoint, an illegal macro or an unconnected supply), and beside it
+`signoff run --only lock,design,bench,mutants,coverage`, the four-state reset simulation and the
+cell-file row check. Once the flow has placed, `signoff run --early` on the placed database runs
+beside the floorplan and scan check. The steps in the background write their logs to `build/ci`,
+and every log is printed before the count of failed steps.
+
+CI time is that of the flow and of `signoff run --early` after it, against an aim of 20 minutes.
+A clean clone of the working tree of commit e319a00 took 12.5 minutes, with the machine otherwise
+running one global routing. Beside heavier load (load average 6 to 9 of the 15 cores) and with the
+flow held to 4 threads and each `signoff` run to 3, the steps in sequence took 19.7 minutes and side
+by side 23.2, because the flow itself slowed from 14.4 to 20.0 minutes.
 
 | Command | What it does |
 |---|---|
