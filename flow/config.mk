@@ -96,8 +96,13 @@ export CTS_SNAPSHOTS = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
-# the router's violations after every pass, to see where the first passes spend their time
-export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -drc_report_iter_step 1 -verbose 1
+
+# detailed routing
+# The router stops after the last pass on global-route guide tiles. In run a2 that pass left 48
+# shorts beside the grid's via columns, and the first pass on stubborn tiles took 48 GB and swap, and
+# half an hour for half its tiles. The ECO reroutes the nets that are left with a violation.
+# Violations are written after every pass.
+export DETAILED_ROUTE_ARGS = -droute_end_iter 13 -drc_report_iter_step 1 -verbose 1
 
 # final
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final_report.tcl

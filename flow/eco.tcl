@@ -42,11 +42,14 @@ report_worst_slack -min -digits 1
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
 set electrical [string trim [sta::redirect_string_end]]
-set rebuild [expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0 || $electrical ne ""}]
+source $::env(FLOW_DIR)/eco_steps.tcl
+set violation_nets [eco_violation_nets $::env(REPORTS_DIR)/$::env(ECO_BASE)/5_route_drc.rpt]
+puts "ECO: [llength $violation_nets] nets in the routing violations of the base"
+set rebuild [expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0 || $electrical ne ""
+  || [llength $violation_nets] > 0}]
 puts "ECO: [expr {$rebuild ? "repair with new cells and rerouting follows" : "no cell added, no wire changed"}]"
 
 if {$rebuild} {
-  source $::env(FLOW_DIR)/eco_steps.tcl
   # snapshot of every cell and net, to find what the repairs touch
   set snapshot [eco_snapshot]
   set cells [dict get $snapshot cells]
@@ -75,6 +78,16 @@ if {$rebuild} {
     }
   }
   set rerouted [eco_destroy_wires $snapshot $changed]
+
+  # The router's last passes can leave a few shorts where the grid's via columns crowd M2. Those
+  # nets are routed again beside the ECO's own.
+  foreach name $violation_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
   puts "ECO: [dict size $changed] cells added, resized or moved, $locked held in place, $rerouted nets to reroute"
 
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt

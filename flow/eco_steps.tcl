@@ -101,3 +101,20 @@ proc eco_route {stem route_args} {
   global_connect
   return $extra
 }
+
+# signal nets named in a detailed-routing violation report (supply nets and cells left out)
+proc eco_violation_nets {report} {
+  set nets {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
+          dict set nets $name 1
+        }
+      }
+    }
+  }
+  close $file
+  return [dict keys $nets]
+}

@@ -24,7 +24,7 @@ stages=(
   "3_5_place_dp|flow/report_placed.tcl|3_5_place_dp.odb 3_place.odb 3_place.sdc"
   "4_1_cts|config:cts flow/pre_cts.tcl flow/post_cts.tcl flow/vt_swap.tcl|4_1_cts.odb 4_cts.odb 4_cts.sdc"
   "5_1_grt|config:route flow/pre_global_route.tcl|5_1_grt.odb 5_1_grt.sdc"
-  "5_2_route||5_2_route.odb"
+  "5_2_route|config:droute|5_2_route.odb"
   "5_3_fillcell||5_3_fillcell.odb 5_route.odb 5_route.sdc"
   "6_1_fill||6_1_fill.odb 6_1_fill.sdc"
   "6_report|config:final flow/pre_final_report.tcl|6_final.odb 6_final.sdc 6_final.def 6_final.v"
@@ -32,12 +32,13 @@ stages=(
 )
 
 # each part of the configuration counts only for the stages from its own onwards: everything up to the
-# clock tree for the floorplan, then the clock tree, routing and final sections
+# clock tree for the floorplan, then the clock tree, routing, detailed routing and final sections
 config_part() {
   case $1 in
     floorplan) sed '/^# clock tree/,$d' flow/config.mk ;;
     cts) sed -n '/^# clock tree/,/^# routing/p' flow/config.mk ;;
-    route) sed -n '/^# routing/,/^# final/p' flow/config.mk ;;
+    route) sed -n '/^# routing/,/^# detailed routing/p' flow/config.mk ;;
+    droute) sed -n '/^# detailed routing/,/^# final/p' flow/config.mk ;;
     final) sed -n '/^# final/,$p' flow/config.mk ;;
   esac
 }
