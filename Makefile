@@ -8,8 +8,9 @@ NUM_CORES ?= 8
 # Detailed routing takes most of the run. At 14 threads run a0 peaked at 46 GB of the machine's 47,
 # so it gets 12.
 ROUTE_CORES ?= 12
-# memory and swap that detailed routing needs at ROUTE_CORES threads; the route stage stops before it otherwise
-ROUTE_MEMORY_GB ?= 52
+# memory and swap that detailed routing needs at ROUTE_CORES threads (run a2: 71.2 GB in use at the peak);
+# the route stage stops before it otherwise
+ROUTE_MEMORY_GB ?= 76
 FLOW_WORK := $(CURDIR)/build/flow
 RESULTS = $(FLOW_WORK)/results/asap7/qrd/$(FLOW_VARIANT)
 LOGS = $(FLOW_WORK)/logs/asap7/qrd/$(FLOW_VARIANT)

@@ -467,8 +467,7 @@ writes the views of both. ``make b0`` rebuilds B0 alone from an existing A0 data
 Open items
 ----------
 
-The routed databases of A0 and B0, and therefore their sign-off runs and views, are not yet
-built. Their figures will be recorded in ``runs/`` and ``runs/signoff.csv``. The sign-off check
-``rtl`` of the earlier run ``a1e`` left 279 registers and 64 SRAM inputs unmatched to the RTL,
-since synthesis renamed flip-flops of widened memories (``signoff/pending``). Run ``a2`` maps
-the register arrays before the memory pass, which passed the check on a trial synthesis.
+Neither revision is signed off yet. Run ``a2`` is routed and its final netlist passes the
+sign-off checks ``rtl`` and ``equiv`` (``runs/a2-route.rst``). Its ECO (run ``a2e``), the
+sign-off of A0, the B0 ECO and its sign-off, and the views of both are still to be built, and
+their figures will be recorded in ``runs/`` and ``runs/signoff.csv``.

@@ -98,9 +98,9 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 
 # detailed routing
-# The router stops after the last pass on global-route guide tiles. In run a2 that pass left 48
-# shorts beside the grid's via columns, and the first pass on stubborn tiles took 48 GB and swap, and
-# half an hour for half its tiles. The ECO reroutes the nets that are left with a violation.
+# The router stops after its first pass on stubborn tiles (passes 0 to 13). In run a2 the passes on
+# guide tiles left 48 shorts beside the grid's via columns, and pass 13 took 26 minutes, 48 GB and
+# 23 GB of swap to bring them to 29. The ECO reroutes the nets that are left with a violation.
 # Violations are written after every pass.
 export DETAILED_ROUTE_ARGS = -droute_end_iter 13 -drc_report_iter_step 1 -verbose 1
 

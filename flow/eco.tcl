@@ -25,7 +25,7 @@ report_check_types -max_slew -max_capacitance -violators
 source $::env(FLOW_DIR)/vt_swap.tcl
 set setup_floor [expr {min([sta::worst_slack_cmd max] * 1e12, 0.0)}]
 set hold_floor [expr {min([sta::worst_slack_cmd min] * 1e12, 0.0)}]
-set swaps [vt_balance_clock slow $::env(QRD_SDC) $::env(ECO_SKEW_TARGET) $setup_floor $hold_floor 40]
+set swaps [vt_balance_clock slow $::env(QRD_SDC) $::env(ECO_SKEW_TARGET) $setup_floor $hold_floor 40 1]
 lappend swaps {*}[vt_repair_setup $::env(ECO_SETUP_MARGIN) [expr {$::env(ECO_HOLD_MARGIN) + 5}] 20]
 set report [open $::env(REPORTS_DIR)/6_eco_swaps.txt w]
 foreach swap $swaps {

@@ -80,11 +80,22 @@ proc eco_route {stem route_args} {
   set block [ord::get_db_block]
   set congestion $::env(REPORTS_DIR)/${stem}_congestion.rpt
   set extra 0
-  while {[catch {detailed_route {*}$route_args} message]} {
-    if {$extra >= 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $message -> inst_name pin_name]} {
+  while 1 {
+    # the error names only the message ID, and the pin is in the router's own output
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {$extra >= 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $output -> inst_name pin_name]} {
       error $message
     }
-    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "$message: no cell $inst_name in the database"
+    }
+    set net [[$inst findITerm $pin_name] getNet]
     puts "$stem: $inst_name/$pin_name has no access point, rerouting [$net getName]"
     global_route -start_incremental
     if {[$net getWire] ne "NULL"} {

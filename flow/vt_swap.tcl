@@ -178,11 +178,17 @@ proc report_clock_spread {corner sdc title} {
 
 # Skew repair by swaps alone. The buffer nearest the root that only the latest pin's branch passes
 # through is made faster, or failing that, the one on the earliest pin's branch slower, while the
-# worst setup and hold slack stay above their floors.
-proc vt_balance_clock {corner sdc target setup_floor hold_floor max_swaps} {
+# worst setup and hold slack stay above their floors. With 'persist' set, a swap that breaks a floor
+# or raises the skew is undone and its buffer set aside, and the search goes on with the next one;
+# otherwise the first such swap ends the search (the clock-tree stage runs it that way).
+proc vt_balance_clock {corner sdc target setup_floor hold_floor max_swaps {persist 0}} {
   set swapped {}
-  for {set swap 1} {$swap <= $max_swaps} {incr swap} {
-    lassign [clock_spread $corner $sdc] skew early_pin late_pin
+  set set_aside {}
+  set tries 0
+  while {[llength $swapped] < $max_swaps && [incr tries] <= 2 * $max_swaps} {
+    if {!$persist || $tries == 1} {
+      lassign [clock_spread $corner $sdc] skew early_pin late_pin
+    }
     puts "clock skew at $corner: $skew ps, $early_pin to $late_pin"
     if {$skew <= $target} {
       break
@@ -191,14 +197,14 @@ proc vt_balance_clock {corner sdc target setup_floor hold_floor max_swaps} {
     set early_chain [clock_chain $early_pin]
     set choice ""
     foreach inst $late_chain {
-      if {$inst ni $early_chain && [vt_step [$inst getMaster] faster] ne ""} {
+      if {$inst ni $early_chain && $inst ni $set_aside && [vt_step [$inst getMaster] faster] ne ""} {
         set choice [list $inst faster]
         break
       }
     }
     if {$choice eq ""} {
       foreach inst $early_chain {
-        if {$inst ni $late_chain && [vt_step [$inst getMaster] slower] ne ""} {
+        if {$inst ni $late_chain && $inst ni $set_aside && [vt_step [$inst getMaster] slower] ne ""} {
           set choice [list $inst slower]
           break
         }
@@ -213,12 +219,26 @@ proc vt_balance_clock {corner sdc target setup_floor hold_floor max_swaps} {
     vt_swap $inst [vt_step $old $direction]
     set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
     set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
-    if {$setup < $setup_floor || $hold < $hold_floor} {
+    set undo [expr {$setup < $setup_floor || $hold < $hold_floor}]
+    set new_skew ""
+    if {!$undo && $persist} {
+      lassign [clock_spread $corner $sdc] new_skew new_early new_late
+      set undo [expr {$new_skew >= $skew}]
+    }
+    if {$undo} {
       vt_swap $inst $old
-      puts [format "clock skew: %s %s undone, setup %.1f ps, hold %.1f ps" [$inst getName] $direction $setup $hold]
-      break
+      puts [format "clock skew: %s %s undone, setup %.1f ps, hold %.1f ps%s" [$inst getName] $direction $setup $hold \
+        [expr {$new_skew ne "" ? ", skew $new_skew ps" : ""}]]
+      if {!$persist} {
+        break
+      }
+      lappend set_aside $inst
+      continue
     }
     lappend swapped [list [$inst getName] [$old getName] [[$inst getMaster] getName]]
+    if {$persist} {
+      lassign [list $new_skew $new_early $new_late] skew early_pin late_pin
+    }
   }
   return $swapped
 }

@@ -1,12 +1,13 @@
 Run a2: register arrays mapped in synthesis, tree balanced in its own stage
 ===========================================================================
 
-Run ``a2`` is the flow of commit 8aab373 on the frozen RTL (8c06bbb), built stage by stage with
-``make synth``, ``place``, ``cts`` and ``route`` on a fresh machine. It differs from run ``a1`` in
-three places: synthesis maps the register arrays to flip-flops before the memory pass
-(``flow/array_map.tcl``), the clock-tree stage balances the tree by threshold swaps before repair,
-and detailed routing writes its violations after every pass. Floorplan, grid, placement settings
-and repair margins are run ``a1``'s.
+Run ``a2`` is the frozen RTL (8c06bbb) with the flow of commit 66d3782, built by ``make route`` on
+a fresh machine. It differs from run ``a1`` in four places: synthesis maps the register arrays to
+flip-flops before the memory pass (``flow/array_map.tcl``), the clock-tree stage balances the tree
+by threshold swaps before repair, global routing sees the grid's M3 pads as obstructions, and
+detailed routing ends after its last pass on guide tiles. Floorplan, grid, placement settings and
+repair margins are run ``a1``'s. Synthesis, placement and the clock tree came out the same, figure
+for figure, on the flow of 8aab373 and on the final one.
 
 Flow
 ----
@@ -18,24 +19,24 @@ Flow
      - Time
      - Result
    * - synthesis
-     - 5.5 min
+     - 4 min
      - 131,689 cells
    * - floorplan and grid
-     - 1.5 min
+     - 1 min
      - as run ``a1``
    * - placement
-     - 17 min
+     - 14 min
      - 12 chains stitched, 1,494 or 1,495 flops in each clk chain, 186 in the hclk chain
    * - clock tree, balancing and repair
-     - 43 min
+     - 35 min
      - skew at SS on estimated wires 118.5 to 72.7 ps with 25 swaps; setup +10.4 ps and hold
        +15.0 ps after repair, 6,476 hold buffers
    * - global route and repair
-     - 16 min
-     - no overflow; 310 more hold buffers
+     - 13 min
+     - no overflow; 312 more hold buffers
    * - detailed route, 12 threads
-     - DRT_TIME
-     - DRT_RESULT
+     - 1 h 38 min
+     - 14 passes, 29 violations left, peak 47.8 GB of memory and 21 GB of swap
 
 Clock tree
 ----------
@@ -64,10 +65,11 @@ since repair follows. Arrivals at SS with the OCV derates removed:
 
 The five delay buffers, the register branch's trunk and four SRAM leaf buffers went to SLVT
 (``reports/4_clock_swaps.txt``). Worst slack before repair rose from -356.5 to -293.0 ps (setup)
-and from -93.8 to -64.4 ps (hold). The swaps took 27 minutes, because each one times the whole
-design twice. The greedy choice is not monotonic: it swapped ``clkbuf_0_clk`` back and forth four
-times and once raised the skew from 75.3 to 97.5 ps before it came down again. A swap that does not
-lower the skew should be undone, which the stage does not do yet.
+and from -93.8 to -64.4 ps (hold). The swaps took 27 of the stage's 43 minutes on the first
+machine, because each one times the whole design twice. The greedy choice is not monotonic. It
+swapped ``clkbuf_0_clk`` back and forth four times and once raised the skew from 75.3 to 97.5 ps
+before it came down again. A swap that does not lower the skew should be undone, which the stage
+does not do yet.
 
 Detailed routing
 ----------------
@@ -169,4 +171,74 @@ because 36 of the north and south pins sit on M5 inside a column. The route stag
 before detailed routing that memory and swap together reach ``ROUTE_MEMORY_GB``
 (``scripts/route_memory.sh``) and stops with a message saying what is needed otherwise.
 
-DRT_SECOND
+With the obstructions, global routing put 40.1% of M3's lowered capacity to use (39.7% before) and
+still found no overflow. The second detailed routing was cut short when its machine was shut down
+after pass 1. The third ran on a fresh machine with the same inputs and repeated the second's
+figures. After pass 1, 23 violations involved a supply net, against 2,577 M3 shorts and spacing
+violations to one before. The passes on guide tiles ended at 48 violations (38 before), all between
+signal nets and 43 of them on M2. Of the 48, 45 lay within 0.6 um of an M7 strap column, at the
+edges of the new obstructions, where pins must leave on M2. The first pass on stubborn tiles then
+grew the process to 48 GB and 20 GB of swap and had done half its tiles after 13 minutes. The run
+was stopped 17 minutes into that pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - First attempt: time, violations
+     - Third attempt: time, violations
+   * - 0
+     - 17.8 min, 39,632
+     - 15.5 min, 43,950
+   * - 1
+     - 17.0 min, 6,903
+     - 17.5 min, 7,340
+   * - 2
+     - 10.1 min, 5,911
+     - 12.3 min, 5,505
+   * - 3
+     - 5.9 min, 318
+     - 8.6 min, 746
+   * - 4
+     - 1.1 min, 56
+     - 3.5 min, 273
+   * - 5 to 7
+     - 
+     - 5.7 min, 194 to 83
+   * - guide tiles, to pass 8 or 12
+     - 0.5 min, 38
+     - 4.5 min, 48
+   * - first pass on stubborn tiles
+     - killed after 4 min (out of memory)
+     - stopped after 17 min at half its tiles
+   * - peak memory before stubborn tiles
+     - 47.1 GB
+     - 46.7 GB
+
+The passes on stubborn tiles are where the memory goes, and in run ``a1`` they took most of the
+2 h 44 min for a handful of violations. Detailed routing now ends with the first pass on stubborn
+tiles (``-droute_end_iter 13`` runs passes 0 to 13), and the A0 ECO rips up the nets named in the
+router's last violation report and routes them again with the others that it touches
+(``flow/eco.tcl``). The fourth attempt, with that setting, repeated the third's passes to 48
+violations. Its pass 13 took 26 minutes, peaked at 47.8 GB with 21 GB of swap in use, and left 29
+violations (27 shorts, 2 spacing). Detailed routing took 1 h 38 min in all, against 2 h 44 min in
+run ``a1``, and it still needs swap on this machine of 47 GB. Memory and swap in use together
+peaked at 71.2 GB (48.3 GB of memory and 22.9 GB of swap, sampled every 30 seconds), so
+``ROUTE_MEMORY_GB`` is now 76.
+
+RTL check
+---------
+
+Run ``a2``'s final netlist passes ``rtl`` (``signoff run --only rtl,equiv``, 504 s), where runs
+``a0`` to ``a1e`` left 279 registers and 64 SRAM inputs unmatched. With the register arrays mapped
+before the memory pass, every flip-flop keeps its own element's name. One of 52,107 compare points
+(``u_rate.noise[13]``) rests on 20,000 random cycles rather than a proof, which the check accepts
+with a note. ``equiv`` passes as before. The pending row for ``rtl`` is removed.
+
+Timing after routing
+--------------------
+
+Read by the ECO stage on the final database with extracted parasitics, run ``a2`` has a worst setup
+slack of -19.9 ps at SS and a worst hold slack of +1.0 ps, and the clock skew at SS is 82.9 ps
+(``u_sequencer.rot_set[178]`` earliest, ``u_stacker.odd_beam[4][19]`` latest). Run ``a2e``
+(``runs/a2e-eco.rst``) takes it from there.

@@ -100,3 +100,13 @@ standard-cell area of the synthesised netlist with the SRAMs.
      - 0
      - 23,599
      - ``a1e-eco.rst``
+   * - a2
+     - 8c06bbb
+     - routed with 29 violations left for the ECO, GDS; ``rtl`` and ``equiv`` pass
+     - -19.9
+     - 
+     - 1.0
+     - 0
+     - 29 (27 shorts, 2 spacing, after pass 13)
+     - 23,535
+     - ``a2-route.rst``

@@ -46,8 +46,8 @@ changed eight clock buffers to SLVT and no wire, so the layout is run `a1`'s.
 | LVS | pass | pass | `a1e` |
 | DRC | pass | pass on 105 of 522 windows | `a1e` |
 | detailed routing | no violation | 0 violations, 0 opens, 0 shorts | `a1e` |
-| RTL against the final netlist (`rtl`) | pass | 279 registers and 64 SRAM inputs unmatched, cause found | `a1e` |
-| sign-off | SIGNOFF PASS | not signed off; `rtl` open in `signoff/pending` | `a1e` |
+| RTL against the final netlist (`rtl`) | pass | pass (1 of 52,107 points on random cycles); `a1e` left 279 registers and 64 SRAM inputs unmatched | `a2` |
+| sign-off | SIGNOFF PASS | not signed off; `a1e` ended SIGNOFF OPEN on `rtl`, and A0 (run `a2e`) has no whole sign-off run yet | `a1e` |
 
 ## State
 
@@ -61,16 +61,20 @@ check passes but `rtl`, and its figures are recorded in runs/signoff.csv.
 
 RTL freeze: commit 8c06bbb. The clock tree, routing and ECO runs called for no RTL change.
 
-Open: the `rtl` check, listed in `signoff/pending` with its figure, and the B0 revision. The design
-is not signed off. The `rtl` check pairs some flip-flops with the wrong RTL elements because
-synthesis widens the memories that it infers from unpacked arrays. The flow now maps those arrays
-to flip-flops before the memory pass (`flow/array_map.tcl`), which passed the check on a trial
-synthesis, and run `a2` (the default `FLOW_VARIANT`) is being built with it: synthesised (131,689
-cells), placed, clock tree and global routing without overflow, detailed routing not ended. Read
-with the B0 figures, run `a1e` still meets hold (+1.1 ps at FF) but has 868 pins over the 180 ps
-transition limit (runs/a1e-eco.rst). The design is about 2.7 times
-the requirements' 50,000 cells at every lane count (runs/synth-sizing.rst). Four lanes are kept
-because three cannot meet the 550-cycle limit.
+Run `a2` (the default `FLOW_VARIANT`) maps the register arrays to flip-flops before the memory
+pass (`flow/array_map.tcl`), and its final netlist passes `rtl`, which runs `a0` to `a1e` had left
+open, so `signoff/pending` is empty. It is routed and streamed to GDS (runs/a2-route.rst): the
+clock-tree stage balanced the tree by threshold swaps (skew at SS on estimated wires 118.5 to
+72.7 ps), the grid's M3 pads are obstructions to both routers, and detailed routing took 1 h 38 min
+and left 29 violations for the ECO. Read with extracted parasitics, run `a2` has -19.9 ps of setup
+slack at SS, +1.0 ps of hold slack and 82.9 ps of clock skew at SS before its ECO.
+
+Open: the ECO of run `a2` (run `a2e`, which reroutes the nets with a routing violation and swaps
+clock buffers until the skew is 70 ps), the whole sign-off of A0 on it, the B0 revision
+(`make b0`, whose script is written and has not yet run on A0's final database), the views of both
+revisions and release 1.0. The design is not signed off, and the targets table above still gives
+run `a1e`'s figures. The design is about 2.7 times the requirements' 50,000 cells at every lane
+count (runs/synth-sizing.rst). Four lanes are kept because three cannot meet the 550-cycle limit.
 
 ## Building
 
@@ -96,7 +100,7 @@ by side 23.2, because the flow itself slowed from 14.4 to 20.0 minutes.
 
 | Command | What it does |
 |---|---|
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow by stage, each after the one before it; each stage saves its database under `build/flow` and is rebuilt only when the content of its inputs changes. The stages run on 8 threads (`NUM_CORES`), routing and the final stage on 12 (`ROUTE_CORES`); results repeat exactly only at the same counts. Before detailed routing, `make route` checks that memory and swap together reach `ROUTE_MEMORY_GB` (52 GB) and otherwise stops with a message saying what is needed (`scripts/route_memory.sh`, seen to stop on a 47 GB machine without swap by `make route-memory`). On this machine of 47 GB, detailed routing needs swap space: see runs/a2-route.rst for the measured peaks |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow by stage, each after the one before it; each stage saves its database under `build/flow` and is rebuilt only when the content of its inputs changes. The stages run on 8 threads (`NUM_CORES`), routing and the final stage on 12 (`ROUTE_CORES`); results repeat exactly only at the same counts. Before detailed routing, `make route` checks that memory and swap together reach `ROUTE_MEMORY_GB` (76 GB) and otherwise stops with a message saying what is needed (`scripts/route_memory.sh`, seen to stop on a 47 GB machine without swap by `make route-memory`). Detailed routing of run `a2` on 12 threads took 1 h 38 min, with 71.2 GB of memory and swap in use at the peak, so this machine of 47 GB needs about 30 GB of swap space (runs/a2-route.rst) |
 | `make eco` | an ECO on the routed database of the revision (`FLOW_VARIANT`), written as the revision with `e` appended (`flow/eco.tcl`). Threshold swaps come first, since a cell's R, L and SL flavours share one layout: clock buffers until the skew at SS is 70 ps or less, then the data cells of paths with under 5 ps of setup slack. Only a violation that the swaps leave brings slew, setup and hold repair with new cells, legalisation of the touched cells only, rerouting of their nets and fill. The final report and the GDS follow |
 | `make bench`, `make mutants`, `make coverage` | the testbench, mutation and coverage runs through `signoff` |
 | `make model` | regenerates the scenario vectors from the reference model, replays them and checks the planned schedule |
