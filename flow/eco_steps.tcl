@@ -31,15 +31,26 @@ proc eco_snapshot {} {
 proc eco_legalise {snapshot} {
   set cells [dict get $snapshot cells]
   set locked {}
+  set free {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]
         && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
+    } elseif {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"} {
+      lappend free $inst
     }
   }
+  # A new cell that abuts an untouched one can cover its pin's access points, and detailed routing
+  # then stops with DRT-1231, so new and resized cells keep a site free on either side.
+  foreach inst $free {
+    dpl::set_padding_inst $inst 1 1
+  }
   detailed_placement
+  foreach inst $free {
+    dpl::set_padding_inst $inst 0 0
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }

@@ -110,3 +110,13 @@ standard-cell area of the synthesised netlist with the SRAMs.
      - 29 (27 shorts, 2 spacing, after pass 13)
      - 23,535
      - ``a2-route.rst``
+   * - a2e
+     - 8c06bbb
+     - ECO on ``a2``: swaps and repair done, detailed routing not ended
+     - 5.1 (after the swaps, before rerouting)
+     - 
+     - 0.4 (after the swaps)
+     - 
+     - not routed
+     - 23,535
+     - ``a2e-eco.rst``

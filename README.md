@@ -11,10 +11,10 @@ timing is the level's own timing.
 
 ![routed layout](runs/layout.png)
 
-The routed design of run `a1` (179.2 x 286.72 um): channel banks in the two west columns,
-prefix banks on the east edge, xbuf (orange) and stacker (green) west of the lanes (red flops,
-pink logic), the cell file (light pink) south-east, the boundary unit (blue), sequencer (purple)
-and rate unit (brown) east and north, the interfaces (cyan) at the north and south edges.
+The routed design of run `a2` (179.2 x 286.72 um, before its ECO): channel banks in the two west
+columns, prefix banks on the east edge, xbuf (orange) and stacker (green) west of the lanes (red
+flops, pink logic), the cell file (light pink) south-east, the boundary unit (blue), sequencer
+(purple) and rate unit (brown) east and north, the interfaces (cyan) at the north and south edges.
 
 ## Targets and results
 
@@ -69,12 +69,16 @@ clock-tree stage balanced the tree by threshold swaps (skew at SS on estimated w
 and left 29 violations for the ECO. Read with extracted parasitics, run `a2` has -19.9 ps of setup
 slack at SS, +1.0 ps of hold slack and 82.9 ps of clock skew at SS before its ECO.
 
-Open: the ECO of run `a2` (run `a2e`, which reroutes the nets with a routing violation and swaps
-clock buffers until the skew is 70 ps), the whole sign-off of A0 on it, the B0 revision
-(`make b0`, whose script is written and has not yet run on A0's final database), the views of both
-revisions and release 1.0. The design is not signed off, and the targets table above still gives
-run `a1e`'s figures. The design is about 2.7 times the requirements' 50,000 cells at every lane
-count (runs/synth-sizing.rst). Four lanes are kept because three cannot meet the 550-cycle limit.
+Open: the ECO of run `a2` (run `a2e`, runs/a2e-eco.rst). Its threshold swaps took the skew at SS
+from 82.9 to 67.9 ps and setup from -19.9 to +5.1 ps, and it added 31 hold buffers, but its
+incremental detailed routing stopped on a pin without access point (DRT-1231), and the retry, which
+found the pin, routed as if the whole design had lost its wires, and was stopped. New and resized
+ECO cells now keep a free site on either side, which has not yet been run through routing. Still to
+come after it: the whole sign-off of A0, the B0 revision (`make b0`, whose script is written and has
+not yet run on A0's final database), the views of both revisions and release 1.0. The design is not
+signed off, and the targets table above still gives run `a1e`'s figures. The design is about 2.7
+times the requirements' 50,000 cells at every lane count (runs/synth-sizing.rst). Four lanes are
+kept because three cannot meet the 550-cycle limit.
 
 ## Building
 
@@ -93,7 +97,7 @@ beside the floorplan and scan check. The steps in the background write their log
 and every log is printed before the count of failed steps.
 
 CI time is that of the flow and of `signoff run --early` after it, against an aim of 20 minutes.
-A clean clone of commit 26df1aa took 11.3 minutes (0 steps failed), with the machine otherwise
+A clean clone of commit 0e2149c took 11.3 minutes (0 steps failed), with the machine otherwise
 running one clock-tree stage. Beside heavier load (load average 6 to 9 of the 15 cores) and with the
 flow held to 4 threads and each `signoff` run to 3, the steps in sequence took 19.7 minutes and side
 by side 23.2, because the flow itself slowed from 14.4 to 20.0 minutes.
@@ -101,7 +105,7 @@ by side 23.2, because the flow itself slowed from 14.4 to 20.0 minutes.
 | Command | What it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow by stage, each after the one before it; each stage saves its database under `build/flow` and is rebuilt only when the content of its inputs changes. The stages run on 8 threads (`NUM_CORES`), routing and the final stage on 12 (`ROUTE_CORES`); results repeat exactly only at the same counts. Before detailed routing, `make route` checks that memory and swap together reach `ROUTE_MEMORY_GB` (76 GB) and otherwise stops with a message saying what is needed (`scripts/route_memory.sh`, seen to stop on a 47 GB machine without swap by `make route-memory`). Detailed routing of run `a2` on 12 threads took 1 h 38 min, with 71.2 GB of memory and swap in use at the peak, so this machine of 47 GB needs about 30 GB of swap space (runs/a2-route.rst) |
-| `make eco` | an ECO on the routed database of the revision (`FLOW_VARIANT`), written as the revision with `e` appended (`flow/eco.tcl`). Threshold swaps come first, since a cell's R, L and SL flavours share one layout: clock buffers until the skew at SS is 70 ps or less, then the data cells of paths with under 5 ps of setup slack. Only a violation that the swaps leave brings slew, setup and hold repair with new cells, legalisation of the touched cells only, rerouting of their nets and fill. The final report and the GDS follow |
+| `make eco` | an ECO on the routed database of the revision (`FLOW_VARIANT`), written as the revision with `e` appended (`flow/eco.tcl`). Threshold swaps come first, since a cell's R, L and SL flavours share one layout: clock buffers until the skew at SS is 70 ps or less, then the data cells of paths with under 5 ps of setup slack. Only a violation that the swaps leave, or a net in the router's last violation report, brings slew, setup and hold repair with new cells, legalisation of the touched cells only, rerouting of their nets and of the nets with a routing violation, and fill. The final report and the GDS follow |
 | `make bench`, `make mutants`, `make coverage` | the testbench, mutation and coverage runs through `signoff` |
 | `make model` | regenerates the scenario vectors from the reference model, replays them and checks the planned schedule |
 | `make lanes` | the cell count at LANES 3, 4 and 5 |
