@@ -128,17 +128,18 @@ check-floorplan: flow-checks
 # RECORD=1 writes the figures of each to runs/signoff.csv. A0 is signed off, with the project's own
 # checks beside it, while B0 is built on A0's routed database and then signed off with its own checks.
 # Both logs are printed at the end, and a fail in either fails the target.
+# The ECO target is phony, so the two sign-offs are told (BUILT=1) that A0 is built already.
 signoff: $(if $(filter 1,$(ECO)),eco,final)
 	mkdir -p build
 	status=0
-	$(MAKE) --no-print-directory signoff-a0 > build/signoff-a0.log 2>&1 &
+	$(MAKE) --no-print-directory signoff-a0 BUILT=1 > build/signoff-a0.log 2>&1 &
 	a0=$$!
-	$(MAKE) --no-print-directory signoff-b0 > build/signoff-b0.log 2>&1 || status=1
+	$(MAKE) --no-print-directory signoff-b0 BUILT=1 > build/signoff-b0.log 2>&1 || status=1
 	wait $$a0 || status=1
 	cat build/signoff-a0.log build/signoff-b0.log
 	exit $$status
 
-signoff-a0: $(if $(filter 1,$(ECO)),eco,final)
+signoff-a0: $(if $(BUILT),,$(if $(filter 1,$(ECO)),eco,final))
 	status=0
 	scripts/own_checks.sh $(FLOW_WORK)/results/asap7/qrd/$(SIGNED) $(LOGS) > build/own-checks-$(SIGNED).log 2>&1 &
 	checks=$$!
