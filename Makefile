@@ -69,14 +69,32 @@ final: route
 ECO_VARIANT = $(FLOW_VARIANT)e
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/qrd/$(ECO_VARIANT)
 
+# An ECO's detailed routing runs in sessions of its own (flow/eco_route.tcl), from the database that
+# the ECO's first session wrote with the repaired nets unrouted: (1) results folder, (2) stage name,
+# (3) flow variant, (4) more variables. A session that stops on DRT-1231 names the pin's net, and the
+# next session routes that net again too, up to five sessions in all.
+define eco_route
+if [ -f $(1)/$(2)_unrouted.odb ]; then
+  for attempt in 1 2 3 4 5; do
+    rm -f $(1)/$(2)_retry
+    $(ORFS_COMMAND) FLOW_VARIANT=$(3) NUM_CORES=$(ROUTE_CORES) ECO_STEM=$(2) $(4) \
+      RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=$(2)_route_$$attempt run || true
+    if [ -f $(1)/6_1_fill.odb ] || [ ! -f $(1)/$(2)_retry ]; then
+      break
+    fi
+  done
+fi
+ls $(1)/6_1_fill.odb > /dev/null
+endef
+
 eco: final
 	mkdir -p $(ECO_RESULTS)
-	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.*
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/6_eco_*
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
 	$(ORFS_COMMAND) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_CORES) ECO_BASE=../$(FLOW_VARIANT) \
 	  ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_SKEW_TARGET=70 \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
-	ls $(ECO_RESULTS)/6_1_fill.odb > /dev/null
+	$(call eco_route,$(ECO_RESULTS),6_eco,$(ECO_VARIANT))
 	$(ORFS_COMMAND) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_CORES) do-6_report do-gds
 
 # the A0 revision that is signed off, and on whose routed database B0 starts

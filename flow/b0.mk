@@ -15,13 +15,14 @@ $(B0_START)/6_final.odb:
 
 b0: $(B0_START)/6_final.odb
 	mkdir -p $(B0_RESULTS)
-	rm -f $(B0_RESULTS)/6_1_fill.* $(B0_RESULTS)/6_final.*
+	rm -f $(B0_RESULTS)/6_1_fill.* $(B0_RESULTS)/6_final.* $(B0_RESULTS)/b0_eco_*
 	cp $(B0_START)/1_2_yosys.v $(B0_START)/1_2_yosys.sdc $(B0_RESULTS)/
 	$(ORFS_COMMAND) FLOW_VARIANT=$(B0_VARIANT) NUM_CORES=$(ROUTE_CORES) ECO_BASE=../$(B0_BASE) \
 	  B0_SDC_FUNC=$(CURDIR)/constraints/qrd_b0_func.sdc B0_SDC_SHIFT=$(CURDIR)/constraints/qrd_b0_shift.sdc \
 	  B0_SLEW_MARGIN=10 B0_SETUP_MARGIN=20 B0_HOLD_MARGIN=5 \
 	  RUN_SCRIPT=$(CURDIR)/flow/b0_eco.tcl RUN_LOG_NAME_STEM=6_0_b0_eco run
-	ls $(B0_RESULTS)/6_1_fill.odb > /dev/null
+	$(call eco_route,$(B0_RESULTS),b0_eco,$(B0_VARIANT),B0_SDC_FUNC=$(CURDIR)/constraints/qrd_b0_func.sdc \
+	  B0_SDC_SHIFT=$(CURDIR)/constraints/qrd_b0_shift.sdc ECO_AFTER_TCL=$(CURDIR)/flow/b0_eco_after.tcl)
 	$(ORFS_COMMAND) FLOW_VARIANT=$(B0_VARIANT) NUM_CORES=$(ROUTE_CORES) do-6_report do-gds
 
 # sign-off of B0 at its own limits, with the project's own checks beside it

@@ -9,50 +9,8 @@ foreach corner {slow fast} {
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/fastroute.tcl
 
-# Both SDCs set every figure in which the modes differ, so reading one over the other switches the
-# mode. The port budgets follow the tree's arrival times, so clocks are propagated before each read.
-set ::clock_tree_built 1
-proc read_mode {mode} {
-  set_propagated_clock [all_clocks]
-  read_sdc $::env(B0_SDC_[string toupper $mode])
-  set_propagated_clock [all_clocks]
-}
+source $::env(FLOW_DIR)/b0_modes.tcl
 
-# pins over their transition limit at any corner, with the worst transition in ps
-proc slew_violators {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set report [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $report "\n"] {
-    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> pin limit slew slack]} {
-      if {![dict exists $pins $pin] || $slew > [dict get $pins $pin]} {
-        dict set pins $pin $slew
-      }
-    }
-  }
-  return $pins
-}
-
-proc least_slew_slack {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_count 1
-  set report [sta::redirect_string_end]
-  if {![regexp -line {^\S+\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+)} $report -> slack]} {
-    error "cannot read the transition report:\n$report"
-  }
-  return $slack
-}
-
-proc mode_figures {mode} {
-  read_mode $mode
-  return [list [dict size [slew_violators]] [format %.1f [least_slew_slack]] \
-    [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] \
-    [sta::endpoint_violation_count min]]
-}
-
-set figure_names {"pins over the transition limit" "least transition slack (ps)" "worst setup slack (ps)"
-  "worst hold slack (ps)" "hold endpoints under zero"}
 foreach mode {shift func} {
   dict set before $mode [mode_figures $mode]
   foreach name $figure_names value [dict get $before $mode] {
@@ -176,39 +134,11 @@ puts "B0 ECO: $rerouted nets to reroute"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/b0_eco_congestion.rpt
 
-# routing of the nets without wires, antennas, fill
-set route_args [list -output_drc $::env(REPORTS_DIR)/b0_eco_route_drc.rpt -verbose 1]
-incr rerouted [eco_route b0_eco $route_args]
-
-# The database is written before extraction, which drops the router's patches.
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-read_mode func
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-
-# figures on the new wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/b0_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(OBJECTS_DIR)/b0_eco.spef
+# The figures so far, for the report that flow/b0_eco_after.tcl writes once the routing sessions
+# (flow/eco_route.tcl) have ended.
+set file [open $::env(RESULTS_DIR)/b0_eco_figures.tcl w]
+foreach name {before added hold_buffers resized moved start_count rerouted held} {
+  puts $file [list set $name [set $name]]
 }
-foreach mode {shift func} {
-  dict set after $mode [mode_figures $mode]
-}
-
-set report [open $::env(REPORTS_DIR)/b0_eco.txt w]
-puts $report [format "%-42s %12s %12s" "" before after]
-foreach mode {func shift} {
-  foreach name $figure_names old [dict get $before $mode] new [dict get $after $mode] {
-    puts $report [format "%-42s %12s %12s" "$mode, $name" $old $new]
-  }
-}
-puts $report ""
-foreach {label value} [list "cells added" $added "hold buffers among them" $hold_buffers "cells resized" $resized \
-    "cells moved" [format "%d of %d (%.2f%%)" $moved $start_count [expr {100.0 * $moved / $start_count}]] \
-    "nets rerouted" $rerouted "clock-tree cells held by dont_touch" $held] {
-  puts $report [format "%-42s %s" $label $value]
-}
-puts $report ""
-puts $report "Limits are the SDCs' of B0. Setup and hold slack are the worst over the slow and fast corners."
-close $report
+close $file
+eco_write_unrouted b0_eco

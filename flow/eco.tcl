@@ -92,11 +92,8 @@ if {$rebuild} {
 
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
 
-  set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1]
-  if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-  }
-  eco_route 6_eco $route_args
+  # detailed routing follows in sessions of its own (flow/eco_route.tcl)
+  eco_write_unrouted 6_eco
+} else {
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 }
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -1,6 +1,6 @@
 # Steps that the ECO stages (flow/eco.tcl for A0, flow/b0_eco.tcl for B0) share: a snapshot of the
 # cells and nets before the repairs, legalisation of the new and resized cells only, removal of the
-# wires of the nets that the repairs touched, and detailed routing of those nets.
+# wires of the nets that the repairs touched, and the database that the routing session starts from.
 
 proc eco_net_pins {net} {
   set pins {}
@@ -83,45 +83,11 @@ proc eco_destroy_wires {snapshot changed} {
   return $rerouted
 }
 
-# Detailed routing of the nets without wires, then antenna repair, fill and supplies. A placed cell
-# can take the access points of an untouched neighbour's pin, and the router then stops with DRT-1231:
-# that pin's net loses its wires as well, and routing starts again, at most four times. Returns the
-# number of nets rerouted that way. 'stem' names the reports.
-proc eco_route {stem route_args} {
-  set block [ord::get_db_block]
-  set congestion $::env(REPORTS_DIR)/${stem}_congestion.rpt
-  set extra 0
-  while 1 {
-    # the error names only the message ID, and the pin is in the router's own output
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_args} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    if {$extra >= 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $output -> inst_name pin_name]} {
-      error $message
-    }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      error "$message: no cell $inst_name in the database"
-    }
-    set net [[$inst findITerm $pin_name] getNet]
-    puts "$stem: $inst_name/$pin_name has no access point, rerouting [$net getName]"
-    global_route -start_incremental
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr extra
-    global_route -end_incremental -congestion_report_file $congestion
-  }
-  if {[repair_antennas]} {
-    detailed_route {*}$route_args
-  }
-  check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  return $extra
+# The database and constraints that the ECO's routing session (flow/eco_route.tcl) starts from: the
+# repaired nets have lost their wires and have new guides. 'stem' names the files.
+proc eco_write_unrouted {stem} {
+  orfs_write_db $::env(RESULTS_DIR)/${stem}_unrouted.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/${stem}_unrouted.sdc
 }
 
 # signal nets named in a detailed-routing violation report (supply nets and cells left out)

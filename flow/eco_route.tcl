@@ -1,0 +1,75 @@
+# Detailed routing of an ECO, in an OpenROAD session of its own (ECO_STEM names the stage: 6_eco for
+# A0, b0_eco for B0). The ECO's first session leaves the database with the repaired nets' wires
+# removed and their new guides as RESULTS_DIR/<stem>_unrouted.odb.
+#
+# A placed cell can leave an untouched neighbour's pin without an access point, and the router then
+# stops with DRT-1231. Once detailed_route has failed, the database in memory has lost its wires (a
+# second call in the same session routed the whole design again), so the pin's net is written to
+# <stem>_extra_nets.txt, the marker <stem>_retry is written, and the session ends with an error. The
+# make recipe (eco_route in the Makefile) then starts this script again, which removes the wires of
+# every net in that file too before routing. On success the stage writes 6_1_fill.odb, after antenna
+# repair, fill and supply connection, and then sources ECO_AFTER_TCL if that is set.
+source $::env(SCRIPTS_DIR)/load.tcl
+set stem $::env(ECO_STEM)
+load_design ${stem}_unrouted.odb ${stem}_unrouted.sdc
+set block [ord::get_db_block]
+
+set extra_file $::env(RESULTS_DIR)/${stem}_extra_nets.txt
+set extra {}
+if {[file exists $extra_file]} {
+  set file [open $extra_file]
+  set extra [regexp -all -inline {\S+} [read $file]]
+  close $file
+}
+foreach name $extra {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "$stem: no net $name in the database"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "$stem: $name routed again after an earlier DRT-1231"
+}
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/${stem}_route_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+
+# the error names only the message ID, and the pin is in the router's own output
+utl::teeStringBegin
+set failed [catch {detailed_route {*}$route_args} message]
+set output [utl::teeStringEnd]
+if {$failed} {
+  if {![regexp {Pin (\S+)/(\S+) does not have access point} $output -> inst_name pin_name]} {
+    error $message
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "$message: no cell $inst_name in the database"
+  }
+  set net [[$inst findITerm $pin_name] getNet]
+  if {$net eq "NULL" || [lsearch -exact $extra [$net getName]] >= 0} {
+    error "$message: $inst_name/$pin_name, whose net was routed again already"
+  }
+  set file [open $extra_file a]
+  puts $file [$net getName]
+  close $file
+  close [open $::env(RESULTS_DIR)/${stem}_retry w]
+  error "$stem: $inst_name/$pin_name has no access point; [$net getName] is routed again in a new session"
+}
+
+if {[repair_antennas]} {
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
+filler_placement $::env(FILL_CELLS)
+global_connect
+puts "$stem: [llength $extra] nets routed again after DRT-1231"
+
+# written before any extraction that ECO_AFTER_TCL runs, which drops the router's patches
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+if {[env_var_exists_and_non_empty ECO_AFTER_TCL]} {
+  source $::env(ECO_AFTER_TCL)
+}
