@@ -1,5 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ECO_BASE)/6_final.odb $::env(ECO_BASE)/6_final.sdc
+# The ECO flow writes no 6_final.sdc, so the constraints come from 6_1_fill.sdc; the modes are read
+# from B0's own SDCs below.
+load_design $::env(ECO_BASE)/6_final.odb $::env(ECO_BASE)/6_1_fill.sdc
 set block [ord::get_db_block]
 
 # A0's extracted wires at both corners

@@ -105,13 +105,13 @@ by side 23.2, because the flow itself slowed from 14.4 to 20.0 minutes.
 | Command | What it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow by stage, each after the one before it; each stage saves its database under `build/flow` and is rebuilt only when the content of its inputs changes. The stages run on 8 threads (`NUM_CORES`), routing and the final stage on 12 (`ROUTE_CORES`); results repeat exactly only at the same counts. Before detailed routing, `make route` checks that memory and swap together reach `ROUTE_MEMORY_GB` (76 GB) and otherwise stops with a message saying what is needed (`scripts/route_memory.sh`, seen to stop on a 47 GB machine without swap by `make route-memory`). Detailed routing of run `a2` on 12 threads took 1 h 38 min, with 71.2 GB of memory and swap in use at the peak, so this machine of 47 GB needs about 30 GB of swap space (runs/a2-route.rst) |
-| `make eco` | an ECO on the routed database of the revision (`FLOW_VARIANT`), written as the revision with `e` appended (`flow/eco.tcl`). Threshold swaps come first, since a cell's R, L and SL flavours share one layout: clock buffers until the skew at SS is 70 ps or less, then the data cells of paths with under 5 ps of setup slack. Only a violation that the swaps leave, or a net in the router's last violation report, brings slew, setup and hold repair with new cells, legalisation of the touched cells only, rerouting of their nets and of the nets with a routing violation, and fill. The final report and the GDS follow |
+| `make eco` | an ECO on the routed database of the revision (`FLOW_VARIANT`), written as the revision with `e` appended (`flow/eco.tcl`). Threshold swaps come first, since a cell's R, L and SL flavours share one layout: clock buffers until the skew at SS is 70 ps or less, then the data cells of paths with under 5 ps of setup slack. Only a violation that the swaps leave, or a net in the router's last violation report, brings slew, setup and hold repair with new cells, legalisation of the touched cells only, rerouting of their nets and of the nets with a routing violation, and fill. The first session writes the database with those nets unrouted, and detailed routing runs in OpenROAD sessions of its own (`flow/eco_route.tcl`): a session that stops on a pin without access point (DRT-1231) names the pin's net, and the next one starts again from the unrouted database with that net's wires removed too, at most five sessions in all. The final report and the GDS follow |
 | `make bench`, `make mutants`, `make coverage` | the testbench, mutation and coverage runs through `signoff` |
 | `make model` | regenerates the scenario vectors from the reference model, replays them and checks the planned schedule |
 | `make lanes` | the cell count at LANES 3, 4 and 5 |
 | `make xcheck`, `make docs` | the four-state reset simulation, and a check of the documents |
 | `make rangecheck` | the testbench's runs with a check bound into the cell file that stops on any access past the last row of a column, and that check seen to fail on a bad write and a bad read (`tb/cell_file_bounds.sv`) |
-| `make b0` | revision B0: an ECO of A0's routed database to B0's limits (`flow/b0_eco.tcl`, constraints `constraints/qrd_b0_*.sdc`): pins over 180 ps and hold endpoints under the 10 ps uncertainty are found by query and fixed by resizing first and new buffers where that is not enough; only new and resized cells are legalised and only their nets rerouted; the clock tree and macros are held. Then fill, the final report and the GDS in `build/flow/results/asap7/qrd/b0` |
+| `make b0` | revision B0: an ECO of A0's routed database to B0's limits (`flow/b0_eco.tcl`, constraints `constraints/qrd_b0_*.sdc`): pins over 180 ps and hold endpoints under the 10 ps uncertainty are found by query and fixed by resizing first and new buffers where that is not enough; only new and resized cells are legalised and only their nets rerouted, in routing sessions of their own as in `make eco`; the clock tree and macros are held. Then fill, the final report and the GDS in `build/flow/results/asap7/qrd/b0` |
 | `make signoff` | the flow to GDS, then the whole sign-off of A0 (`signoff/qrd.toml`) with the project's own checks beside it, while B0 is built on A0's routed database and signed off (`signoff/qrd_b0.toml`) with its own checks; `make signoff ECO=1` runs the ECO first and signs off its revision as A0, and `RECORD=1` writes each run's figures to `runs/signoff.csv`. `make signoff-a0` and `make signoff-b0` run one revision (`make own-checks` runs the checks alone) |
 | `make views` | the hand-off views of both revisions (GDS, LEF abstract, Liberty at SS, TT and FF, SPEF at each corner, netlist, standalone SDC of each mode, pin order) in `build/views`; see `doc/integration.rst` |
 
