@@ -62,7 +62,10 @@ if {$rebuild} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
 
-  set locked [eco_legalise $snapshot]
+  # cells of the base's routing violations that stand under a grid column move out of it
+  set column_cells [eco_column_cells $::env(REPORTS_DIR)/$::env(ECO_BASE)/5_route_drc.rpt]
+  puts "ECO: [llength $column_cells] cells of the routing violations move out of the grid's columns: $column_cells"
+  set locked [eco_legalise $snapshot $column_cells]
 
   # nets whose pins changed, or whose cells moved or changed size, lose their wires
   set changed {}
