@@ -17,6 +17,10 @@ b0: $(B0_START)/6_final.odb
 	mkdir -p $(B0_RESULTS)
 	rm -f $(B0_RESULTS)/6_1_fill.* $(B0_RESULTS)/6_final.* $(B0_RESULTS)/b0_eco_*
 	cp $(B0_START)/1_2_yosys.v $(B0_START)/1_2_yosys.sdc $(B0_RESULTS)/
+	# a net whose pin lost its access points in A0's ECO routing (DRT-1231) is rerouted from the start
+	if [ -f $(B0_START)/6_eco_extra_nets.txt ]; then
+	  cp $(B0_START)/6_eco_extra_nets.txt $(B0_RESULTS)/b0_eco_extra_nets.txt
+	fi
 	$(ORFS_COMMAND) FLOW_VARIANT=$(B0_VARIANT) NUM_CORES=$(ROUTE_CORES) ECO_BASE=../$(B0_BASE) \
 	  B0_SDC_FUNC=$(CURDIR)/constraints/qrd_b0_func.sdc B0_SDC_SHIFT=$(CURDIR)/constraints/qrd_b0_shift.sdc \
 	  B0_SLEW_MARGIN=10 B0_SETUP_MARGIN=20 B0_HOLD_MARGIN=5 \

@@ -8,7 +8,8 @@
 # <stem>_extra_nets.txt, the marker <stem>_retry is written, and the session ends with an error. The
 # make recipe (eco_route in the Makefile) then starts this script again, which removes the wires of
 # every net in that file too before routing. On success the stage writes 6_1_fill.odb, after antenna
-# repair, fill and supply connection, and then sources ECO_AFTER_TCL if that is set.
+# repair, fill and supply connection, and then sources ECO_AFTER_TCL if that is set. B0's ECO starts
+# with A0's file (flow/b0.mk), since its routing meets the same pins.
 source $::env(SCRIPTS_DIR)/load.tcl
 set stem $::env(ECO_STEM)
 load_design ${stem}_unrouted.odb ${stem}_unrouted.sdc
@@ -24,7 +25,8 @@ if {[file exists $extra_file]} {
 foreach name $extra {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
-    error "$stem: no net $name in the database"
+    puts "$stem: no net $name in the database, none to route again"
+    continue
   }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
