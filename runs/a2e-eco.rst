@@ -2,13 +2,14 @@ Run a2e: ECO on run a2
 ======================
 
 Run ``a2e`` is the ECO stage (``flow/eco.tcl``) on the final database of run ``a2``
-(``runs/a2-route.rst``), with the flow of commit 0e2149c. It has not reached a database: its
-detailed routing had not ended when this record was written.
+(``runs/a2-route.rst``). This record is of the build from an empty build folder in a clean clone
+(``make signoff ECO=1 RECORD=1``, commit ad3bf7c, with the ECO of 9f4bb4a after its first
+attempt). Run ``a2`` repeated there exactly: 29 routing violations after pass 13 (27 shorts, 2
+spacing), -19.9 ps of setup slack, +1.0 ps of hold slack and 82.9 ps of clock skew at SS, read with
+its extracted parasitics.
 
 Starting point
 --------------
-
-Read with the extracted parasitics of run ``a2``, at SS with OCV derates and uncertainty:
 
 ::
 
@@ -23,11 +24,12 @@ The 54 nets are those named in the router's last report (29 violations after pas
 Clock balancing
 ---------------
 
-The first ECO attempt (flow of 66d3782) stopped its clock balancing at the first candidate, since
-making ``clkbuf_0_clk`` faster took setup to -28.3 ps, below its floor of -19.9 ps, and the search
-ended there with the skew still at 82.9 ps. The balancing now sets such a buffer aside and tries
-the next one, and also undoes a swap that raises the skew (``vt_balance_clock`` with ``persist``).
-The clock-tree stage keeps the old behaviour, so that its results repeat. On run ``a2``:
+An earlier ECO (flow of 66d3782) stopped its clock balancing at the first candidate, since making
+``clkbuf_0_clk`` faster took setup to -28.3 ps, below its floor of -19.9 ps, and the search ended
+there with the skew still at 82.9 ps. The balancing now sets such a buffer aside and tries the next
+one, and also undoes a swap that raises the skew (``vt_balance_clock`` with ``persist``). The
+clock-tree stage keeps the old behaviour, so that its results repeat. On run ``a2``, in both
+attempts below:
 
 ::
 
@@ -37,10 +39,13 @@ The clock-tree stage keeps the old behaviour, so that its results repeat. On run
     clock skew: u_gate_array.u_icg faster undone, setup -27.9 ps, hold -3.0 ps
     clock skew: clkbuf_0_array_clk faster undone, setup -24.0 ps, hold -0.8 ps
     clock skew at slow: 71.1 ps ... 67.9 ps, u_sequencer.rot_set[178]$_DFFE_PP_/CLK to u_xbuf.g_column[3].entry_im[4][6]$_DFFE_PP_/CLK
+    ECO: 122 threshold swaps
 
-Five swaps were kept: ``delaybuf_4_clk``, ``delaybuf_5_clk``, ``delaybuf_2_clk`` and
+Five clock swaps were kept: ``delaybuf_4_clk``, ``delaybuf_5_clk``, ``delaybuf_2_clk`` and
 ``clkbuf_1_0_0_array_clk`` to SLVT, and the stacker's clock gate ``u_gate_stacker.u_icg`` from RVT
-to LVT. Setup swaps of data cells followed in eight passes (117 cells).
+to LVT. Setup swaps of data cells followed (117 cells). Repair with new cells then added one slew
+buffer and 31 hold buffers, since hold was under its margin of 5 ps and the base had routing
+violations.
 
 .. list-table::
    :header-rows: 1
@@ -58,33 +63,81 @@ to LVT. Setup swaps of data cells followed in eight passes (117 cells).
      - +1.0
      - +0.4
 
-Repair and routing
-------------------
+Routing sessions
+----------------
 
-Repair with new cells followed, because hold was under its margin of 5 ps and the base had
-routing violations. It inserted 31 hold buffers and one slew buffer, and 118 nets lost their
-wires (the 54 of the violations and those whose cells were added or moved).
+Detailed routing of an ECO now runs in OpenROAD sessions of its own (``flow/eco_route.tcl``), from
+the database that the ECO's first session writes with the repaired nets unrouted
+(``6_eco_unrouted.odb``). In an earlier session, a retry of ``detailed_route`` after DRT-1231 in
+the same OpenROAD session had routed the whole design again (15,765 violations at 60% of its first
+pass), since the failed call leaves the database in memory without its wires.
 
-The incremental detailed routing then stopped in pin access with DRT-1231 on a net that the ECO
-had not touched::
+First attempt (flow of ad3bf7c): 32 cells added or changed, 118 nets to reroute. The first routing
+session stopped in pin access on a net that the ECO had not touched, as before::
 
     [ERROR DRT-1231] Pin u_res_out.error_count\[18\]$_SDFFE_PN0P_/SE does not have access point
+    Error: eco_route.tcl, 61 6_eco: u_res_out.error_count\[18\]$_SDFFE_PN0P_/SE has no access point; net33275 is routed again in a new session
 
-The stage catches that error, rips up the pin's net and routes again, but the Tcl error holds only
-the message ID, so the first attempt's retry never matched and the stage failed. The retry now
-reads the pin from the router's output (``utl::teeStringBegin``). In the second attempt it did:
+The second session removed that net's wires too and routed incrementally::
+
+    6_eco: net33275 routed again after an earlier DRT-1231
+    [INFO DRT-0199]   Number of violations = 805.     pass 0
+    [INFO DRT-0199]   Number of violations = 229.     pass 1
+    [INFO DRT-0199]   Number of violations = 216.     pass 2
+    [INFO DRT-0199]   Number of violations = 56.      pass 3
+    [INFO DRT-0199]   Number of violations = 43.      passes 4 and 5
+    [INFO DRT-0199]   Number of violations = 29.      passes 6 and 7
+    Viol/Layer          M2     M3
+    Metal Spacing        0      2
+    Short               26      1
+
+Pass 6 on stubborn tiles took 13 minutes at 44 to 48 GB. The 29 violations were the base's again,
+in the same places, although their 54 nets had been rerouted, so the session was stopped in pass 8.
+
+Diagnosis
+---------
+
+Every violation of run ``a2`` lies on or beside one of the grid's 23 columns: the M3 obstructions
+under the M7 straps (``flow/pre_global_route.tcl``), 0.616 um wide. A probe listed the cells within
+0.3 um of each violation on ``a2``'s routed database, and each violation has a cell that overlaps a
+column, for example::
+
+    M2 112.2430 97.3440: AO221x1_ASAP7_75t_R@112.158-112.698 (column 112.300-112.916)
+    M2 158.9350 6.8220: INVx1_ASAP7_75t_R@159.3-159.462, SDFHx1_ASAP7_75t_L@159.3-160.65 (column 159.100-159.716)
+    M2 133.8430 210.4740: OR3x1_ASAP7_75t_R@133.758-134.082 (column 133.900-134.516)
+    M3 73.3160 218.5690: SDFHx1_ASAP7_75t_L@72.954-74.304 (column 72.700-73.316)
+
+A cell under a column reaches its M1 pins through M2 alone, since no M3 wire may run there, and
+where a cell with many pins (AO221, OA211, SDFH) sits under it, neighbouring pins on M2 cannot all
+be reached. Rerouting the nets cannot help; moving the cells can.
+
+Fix (9f4bb4a): the ECO moves the cells of each violation's nets that lie within 2 um of it and
+overlap a column out of the column (``eco_column_cells`` in ``flow/eco_steps.tcl``), and every ECO
+legalisation, A0's and B0's, treats the columns as placement blockages, so that no cell that an ECO
+places lands under one. On run ``a2`` that moved 94 cells, at most 4.3 um, and ``check_placement``
+passed. The flow's own placement does not yet keep cells out of the columns; that needs a new
+placement and routing of the whole design.
+
+Second attempt (flow of 9f4bb4a)::
+
+    ECO: 94 cells of the routing violations move out of the grid's columns
+    ECO: 126 cells added, resized or moved, 137262 held in place, 374 nets to reroute
+
+Its routing took three sessions (log times 05:55 to 06:53, 12 threads, 42 to 46 GB):
 
 ::
 
-    6_eco: u_res_out.error_count\[18\]$_SDFFE_PN0P_/SE has no access point, rerouting net33275
+    session 1: [ERROR DRT-1231] Pin u_res_out.error_count\[18\]$_SDFFE_PN0P_/SE does not have access point
+    session 2: 6_eco: net33275 routed again after an earlier DRT-1231
+               passes 0 to 1: 2478, 377 violations
+               [ERROR DRT-1231] Pin u_boundary.cosine_row\[1\]\[4\]$_DFF_P_/D does not have access point
+    session 3: 6_eco: u_boundary.cosine_product\[76\] routed again after an earlier DRT-1231
+               passes 0 to 6: 2475, 377, 299, 36, 2, 2, 0 violations
+               [INFO ANT-0002] Found 0 net violations.
+               6_eco: 2 nets routed again after DRT-1231
 
-The second detailed routing, though, counted 7,878 violations at 30% of its first pass and 15,765 at
-60%, the pattern of a full route of the design (run ``a2``'s pass 0 had 15,500 at 70%) rather than
-of 119 nets, and it was stopped at 70% of that pass. The likely cause is that the failed first call
-had already begun its work on the whole design, so that the retry in the same OpenROAD session no
-longer routes incrementally. The legalisation of the ECO's cells now keeps one free site on either
-side of each new or resized cell (``dpl::set_padding_inst`` in ``flow/eco_steps.tcl``), so that no
-untouched pin loses its access points. That change has been written but not yet run through detailed
-routing: its first trial stopped on the padding command's argument type before legalisation, and the
-second had not reached routing when this record was written. Not yet tried either: running the retry
-in a session of its own from a database written before detailed routing.
+The second DRT-1231 stood on the D pin of a register beside ``u_boundary.cosine_row[1][6]``, one of
+the cells moved out of a column. Pin access itself had found an access point for every pin
+(``#stdCellPinNoAp = 0``), so the error comes later, where a worker routes the net, and no check
+before routing finds it. Session 3 ended with no violation after pass 6 on stubborn tiles, where
+the first attempt had kept the base's 29 to pass 8; its detailed routing took 22 min 36 s.

@@ -112,11 +112,21 @@ standard-cell area of the synthesised netlist with the SRAMs.
      - ``a2-route.rst``
    * - a2e
      - 8c06bbb
-     - ECO on ``a2``: swaps and repair done, detailed routing not ended
+     - ECO on ``a2`` (flow of 9f4bb4a): 122 threshold swaps, 31 hold buffers, 94 cells moved out of the grid's columns, 374 nets rerouted in three sessions, 0 violations, GDS; A0
      - 5.1 (after the swaps, before rerouting)
      - 
      - 0.4 (after the swaps)
      - 
-     - not routed
+     - 0
      - 23,535
      - ``a2e-eco.rst``
+   * - b0t
+     - 8c06bbb
+     - trial of the B0 ECO's first session on ``a2`` (flow of 22ea16b): 628 cells added, 223 resized, 129 moved, 1,447 nets to reroute; not routed
+     - 
+     - 
+     - 
+     - 
+     - not routed
+     - 23,535
+     - ``b0-eco.rst``

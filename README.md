@@ -11,7 +11,7 @@ timing is the level's own timing.
 
 ![routed layout](runs/layout.png)
 
-The routed design of run `a2` (179.2 x 286.72 um, before its ECO): channel banks in the two west
+The routed design of run `a2e` (179.2 x 286.72 um, A0 after its ECO): channel banks in the two west
 columns, prefix banks on the east edge, xbuf (orange) and stacker (green) west of the lanes (red
 flops, pink logic), the cell file (light pink) south-east, the boundary unit (blue), sequencer
 (purple) and rate unit (brown) east and north, the interfaces (cyan) at the north and south edges.
