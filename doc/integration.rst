@@ -459,7 +459,7 @@ Rebuilding
 ----------
 
 The repository rebuilds both revisions from its own checkout and the installed tools.
-``make signoff`` builds A0 (the flow of run ``a2`` to GDS and its ECO) and signs it off, then
+``make signoff ECO=1`` builds A0 (the flow of run ``a2`` to GDS and its ECO) and signs it off, while it
 builds B0 as an ECO of A0's routed database and signs it off at B0's limits. ``make views`` then
 writes the views of both. ``make b0`` rebuilds B0 alone from an existing A0 database, and
 ``make views-a0`` or ``make views-b0`` rewrites the views of one revision.
@@ -467,7 +467,10 @@ writes the views of both. ``make b0`` rebuilds B0 alone from an existing A0 data
 Open items
 ----------
 
-Neither revision is signed off yet. Run ``a2`` is routed and its final netlist passes the
-sign-off checks ``rtl`` and ``equiv`` (``runs/a2-route.rst``). Its ECO (run ``a2e``), the
-sign-off of A0, the B0 ECO and its sign-off, and the views of both are still to be built, and
-their figures will be recorded in ``runs/`` and ``runs/signoff.csv``.
+A0 (run ``a2e``) is signed off: the whole sign-off run of ``signoff/qrd.toml`` on its routed and
+extracted layout ended ``SIGNOFF PASS``, with the project's own checks passing beside it
+(``runs/a2e-eco.rst``, ``runs/signoff.csv``). Its views are written by ``make views-a0``.
+
+B0 has no sign-off run yet. Its ECO on A0's database (``runs/b0-eco.rst``) was being routed when
+this was written, so its views, its figures and its sign-off are still to come. Until then only
+A0's views are hand-off views.

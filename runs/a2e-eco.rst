@@ -141,3 +141,48 @@ the cells moved out of a column. Pin access itself had found an access point for
 (``#stdCellPinNoAp = 0``), so the error comes later, where a worker routes the net, and no check
 before routing finds it. Session 3 ended with no violation after pass 6 on stubborn tiles, where
 the first attempt had kept the base's 29 to pass 8; its detailed routing took 22 min 36 s.
+
+The final report and the GDS followed (5 minutes).
+
+Sign-off
+--------
+
+The whole sign-off run of ``signoff/qrd.toml`` on ``a2e`` (``-D rev=a2e --record``, at 4dc7455,
+41 minutes beside the B0 ECO) ended::
+
+    SIGNOFF PASS qrd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run ``a2`` (before the ECO)
+     - Run ``a2e``, sign-off
+   * - setup slack, func, SS (ps)
+     - -19.9 (flow's reading)
+     - +5.2, u_sequencer.x_read_column[2] to u_xbuf.boundary_re[20]
+   * - hold slack, FF (ps)
+     - +1.0 (flow's reading)
+     - +4.3
+   * - clock skew at SS (ps, own check)
+     - 82.9
+     - 67.4 (sign-off's clock_skew figure: 51.5)
+   * - routing violations
+     - 29
+     - 0 (0 opens, 0 shorts)
+   * - worst data transition (ps)
+     -
+     - 222 at SS, 0 pins over 250
+   * - static drop, VSS and VDD
+     -
+     - 2.58%, 2.01%
+   * - utilisation (own check)
+     -
+     - 52.13%
+   * - hold buffers, SLVT share, idle power (own checks)
+     -
+     - 2.63%, 5.99%, 13.90%
+
+``rtl`` passed in 939 s (1 of 52,107 compare points on random cycles, ``u_rate.noise[13]``) and
+``equiv`` in 135 s. The project's own checks all passed (``make signoff`` runs them beside the
+sign-off). The figures are in ``runs/signoff.csv``.

@@ -3,16 +3,16 @@ qrd,bench_group_cycles,509
 qrd,bench_idle_end_ns,9438
 qrd,bench_idle_start_ns,4348
 qrd,bench_pair_cycles,258
-qrd,cell_area_um2,18962.3
+qrd,cell_area_um2,18936.4
 qrd,core_area_um2,50326.3
 qrd,die_area_um2,51380.2
 qrd,excepted_endpoints,456
 qrd,exceptions,14
-qrd,hold_slack_ns,0.006053
+qrd,hold_slack_ns,0.004259
 qrd,max_delays_ns,1
 qrd,period_ns,1.01725
-qrd,power_mw,130.369
-qrd,setup_slack_ns,0.012468
-qrd,synth_cells,132648
+qrd,power_mw,130.338
+qrd,setup_slack_ns,0.005229
+qrd,synth_cells,131677
 qrd,timed_endpoints,68392
-qrd,wire_length_um,720208
+qrd,wire_length_um,732362

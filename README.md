@@ -18,67 +18,68 @@ flops, pink logic), the cell file (light pink) south-east, the boundary unit (bl
 
 ## Targets and results
 
-The figures come from commit 8c06bbb (RTL, frozen) with the flow of commit 6ef0d5e (run `a1`,
-runs/a1-route.rst) and the ECO of commit 7de3b17 (run `a1e`, runs/a1e-eco.rst), from the whole
-sign-off run of run `a1e` on the routed and extracted layout unless another run is named. The ECO
-changed eight clock buffers to SLVT and no wire, so the layout is run `a1`'s.
+The A0 figures come from the whole sign-off run of run `a2e` (`signoff run signoff/qrd.toml
+-D rev=a2e --record`, inside `make signoff ECO=1 RECORD=1`) on the routed and extracted layout, in
+a clean clone built from an empty build folder: RTL of commit 8c06bbb (frozen), flow of commit
+ad3bf7c to run `a2`'s GDS, the ECO of commit 9f4bb4a (runs/a2e-eco.rst), sign-off at commit 4dc7455.
+The first ECO attempt was stopped and the same `make signoff` started again at 9f4bb4a, which kept
+run `a2`'s stages. The B0 column is empty where B0 has no sign-off run yet (runs/b0-eco.rst).
 
-| Target | Limit | Measured | Run |
+| Target | Limit (A0) | A0, run `a2e` | B0 |
 |---|---|---|---|
-| clk setup at SS (5% OCV, 31 ps) | no negative slack | +12.5 ps | `a1e` |
-| hold at FF, func and shift | no negative slack | +6.1 ps | `a1e` |
-| 8-user evaluation, steady state | at most 550 cycles | 509 cycles | bench `+test=workload` |
-| two-candidate extension of a 7-user prefix | at most 286 cycles | 258 cycles | bench `+test=workload` |
-| testbench against the model | every run passes | 12 of 12 runs | `make bench` |
-| gate-level simulation | every run passes | passes on the synthesised and final netlists | `a1e` |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `make mutants` |
-| coverage | 90% of lines and branches | 99.5% of lines, 98.5% of branches | `make coverage` |
-| cells | about 50,000 | 132,660 at LANES 4 | `place-750` synthesis (runs/synth-sizing.rst) |
-| utilisation | 50% to 54% on the final database | 52.18% | `a1e` |
-| skew within clk | at most 80 ps | 67.0 ps at SS | `a1e` |
-| register clock pin transition at TT | at most 60 ps | 23.2 ps | `a1e` |
-| hold buffers | under 8% of cell area | 2.67% | `a1e` |
-| SLVT share | at most 35% | 6.26% | `a1e` |
-| transitions | 250 ps data | worst 240.6 ps at SS, every port buffered | `a1e` |
-| static IR drop | at most 3% | 2.46% VSS, 1.87% VDD | `a1e` |
-| idle standard-cell power against the workload's, TT | at most 15% | 13.89% | `a1e` |
-| scan shift through all 12 chains | 0 failing | 0 failing | `a1e` |
-| LVS | pass | pass | `a1e` |
-| DRC | pass | pass on 105 of 522 windows | `a1e` |
-| detailed routing | no violation | 0 violations, 0 opens, 0 shorts | `a1e` |
-| RTL against the final netlist (`rtl`) | pass | pass (1 of 52,107 points on random cycles); `a1e` left 279 registers and 64 SRAM inputs unmatched | `a2` |
-| sign-off | SIGNOFF PASS | not signed off; `a1e` ended SIGNOFF OPEN on `rtl`, and A0 (run `a2e`) has no whole sign-off run yet | `a1e` |
+| clk setup at SS (5% OCV, 31 ps) | no negative slack | +5.2 ps | not signed off |
+| hold at FF, func and shift (A0: 5 ps uncertainty, B0: 10 ps) | no negative slack | +4.3 ps | not signed off |
+| 8-user evaluation, steady state | at most 550 cycles | 509 cycles | the same RTL |
+| two-candidate extension of a 7-user prefix | at most 286 cycles | 258 cycles | the same RTL |
+| testbench against the model | every run passes | 12 of 12 runs | the same RTL |
+| gate-level simulation | every run passes | passes on the synthesised and final netlists | not signed off |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | the same RTL |
+| coverage | 90% of lines and branches | 99.5% of lines, 98.5% of branches | the same RTL |
+| cells | about 50,000 | 131,677 synthesised (119,270 without buffers and ties) | |
+| utilisation | 50% to 54% on the final database | 52.13% | not signed off |
+| skew within clk | at most 80 ps | 67.4 ps at SS (own check), 51.5 ps (sign-off's figure) | not signed off |
+| register clock pin transition at TT | at most 60 ps | 27.2 ps | not signed off |
+| hold buffers | under 8% of cell area | 2.63% | not signed off |
+| SLVT share | at most 35% | 5.99% | not signed off |
+| transitions (B0: 180 ps data) | 250 ps data | worst 222 ps at SS, 0 pins over | not signed off |
+| static IR drop | at most 3% | 2.58% VSS, 2.01% VDD | not signed off |
+| idle standard-cell power against the workload's, TT | at most 15% | 13.90% | not signed off |
+| power, workload at TT | reported | 130.3 mW | not signed off |
+| scan shift through all 12 chains | 0 failing | 0 failing | not signed off |
+| LVS | pass | pass | not signed off |
+| DRC | pass | pass on 105 of 522 windows | not signed off |
+| detailed routing | no violation | 0 violations, 0 opens, 0 shorts | not signed off |
+| RTL against the final netlist (`rtl`) | pass | pass (1 of 52,107 points on random cycles, u_rate.noise[13]) | not signed off |
+| instances moved by the B0 ECO | at most 3% | | 95 of 137,388 (0.07%) before routing, B0 ECO's own count |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 passed; n/a: frozen, antenna, rebuilt, levels, faults, record) | not signed off |
 
 ## State
 
-Closed: the specification, the reference model, the full-size RTL at its throughput, the
-testbench with mutants and coverage, the constraints of both modes, placement on the designed
-floorplan, the clock tree with the root clock gates at the clk pin and the SRAMs on leaf buffers
-of their own, routing without violations, the power grid (static drop within 3%), hold,
-transitions, utilisation and LVS (runs/a0-route.rst, runs/a1-route.rst), and setup and clock skew
-after the ECO (runs/a1e-eco.rst). The whole sign-off run of run `a1e` ends `SIGNOFF OPEN`: every
-check passes but `rtl`, and its figures are recorded in runs/signoff.csv.
+A0 (run `a2e`) is signed off: `SIGNOFF PASS` from the whole sign-off run above, with
+`signoff/pending` empty, and the project's own checks all pass beside it (utilisation, clock skew,
+hold buffers, SLVT share, idle power, scan shift, four-state reset). Its figures are recorded in
+runs/signoff.csv. The run is one `make signoff ECO=1 RECORD=1` in a clean clone, started again once
+at 9f4bb4a after its first ECO attempt had kept run `a2`'s 29 routing shorts (runs/a2e-eco.rst).
 
 RTL freeze: commit 8c06bbb. The clock tree, routing and ECO runs called for no RTL change.
 
 Run `a2` (the default `FLOW_VARIANT`) maps the register arrays to flip-flops before the memory
-pass (`flow/array_map.tcl`), and its final netlist passes `rtl`, which runs `a0` to `a1e` had left
-open, so `signoff/pending` is empty. It is routed and streamed to GDS (runs/a2-route.rst): the
-clock-tree stage balanced the tree by threshold swaps (skew at SS on estimated wires 118.5 to
-72.7 ps), the grid's M3 pads are obstructions to both routers, and detailed routing took 1 h 38 min
-and left 29 violations for the ECO. Read with extracted parasitics, run `a2` has -19.9 ps of setup
-slack at SS, +1.0 ps of hold slack and 82.9 ps of clock skew at SS before its ECO.
+pass (`flow/array_map.tcl`), so that its final netlist passes `rtl` (runs/a2-route.rst). Detailed
+routing of run `a2` took 1 h 16 min on 12 threads in the clean clone and left 29 violations, all on
+cells under the grid's M3 columns; the ECO moves those cells out of the columns, balances the clock
+by threshold swaps (skew at SS 82.9 to 67.9 ps), takes setup from -19.9 to +5.1 ps and routes its
+nets in sessions of its own to 0 violations. The flow's own placement does not yet keep cells out of
+the columns, so run `a2` alone still ends with those 29 violations.
 
-Open: the ECO of run `a2` (run `a2e`, runs/a2e-eco.rst). Its threshold swaps took the skew at SS
-from 82.9 to 67.9 ps and setup from -19.9 to +5.1 ps, and it added 31 hold buffers, but its
-incremental detailed routing stopped on a pin without access point (DRT-1231), and the retry, which
-found the pin, routed as if the whole design had lost its wires, and was stopped. New and resized
-ECO cells now keep a free site on either side, which has not yet been run through routing. Still to
-come after it: the whole sign-off of A0, the B0 revision (`make b0`, whose script is written and has
-not yet run on A0's final database), the views of both revisions and release 1.0. The design is not
-signed off, and the targets table above still gives run `a1e`'s figures. The design is about 2.7
-times the requirements' 50,000 cells at every lane count (runs/synth-sizing.rst). Four lanes are
-kept because three cannot meet the 550-cycle limit.
+Open:
+
+- B0 (`make b0`, runs/b0-eco.rst) is being built on run `a2e`'s routed database and has no
+  sign-off run yet. Before its ECO, read with B0's constraints, A0 has 854 pins over 180 ps (worst
+  least transition slack -42 ps) and hold at -0.7 ps (5 endpoints) with the 10 ps uncertainty.
+- The views of A0 are written (`make views-a0`, 14 minutes); B0's are not.
+- Release 1.0 and `signoff run --release` of either configuration have not run.
+- The design is about 2.6 times the requirements' 50,000 cells (runs/synth-sizing.rst). Four lanes
+  are kept because three cannot meet the 550-cycle limit.
 
 ## Building
 
@@ -97,14 +98,14 @@ beside the floorplan and scan check. The steps in the background write their log
 and every log is printed before the count of failed steps.
 
 CI time is that of the flow and of `signoff run --early` after it, against an aim of 20 minutes.
-A clean clone of commit 0e2149c took 11.3 minutes (0 steps failed), with the machine otherwise
-running one clock-tree stage. Beside heavier load (load average 6 to 9 of the 15 cores) and with the
+A clean clone of commit ad3bf7c took 9.5 minutes (0 steps failed), beside the first stages of a
+clean `make signoff`. Beside heavier load (load average 6 to 9 of the 15 cores) and with the
 flow held to 4 threads and each `signoff` run to 3, the steps in sequence took 19.7 minutes and side
 by side 23.2, because the flow itself slowed from 14.4 to 20.0 minutes.
 
 | Command | What it does |
 |---|---|
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow by stage, each after the one before it; each stage saves its database under `build/flow` and is rebuilt only when the content of its inputs changes. The stages run on 8 threads (`NUM_CORES`), routing and the final stage on 12 (`ROUTE_CORES`); results repeat exactly only at the same counts. Before detailed routing, `make route` checks that memory and swap together reach `ROUTE_MEMORY_GB` (76 GB) and otherwise stops with a message saying what is needed (`scripts/route_memory.sh`, seen to stop on a 47 GB machine without swap by `make route-memory`). Detailed routing of run `a2` on 12 threads took 1 h 38 min, with 71.2 GB of memory and swap in use at the peak, so this machine of 47 GB needs about 30 GB of swap space (runs/a2-route.rst) |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow by stage, each after the one before it; each stage saves its database under `build/flow` and is rebuilt only when the content of its inputs changes. The stages run on 8 threads (`NUM_CORES`), routing and the final stage on 12 (`ROUTE_CORES`); results repeat exactly only at the same counts. Before detailed routing, `make route` checks that memory and swap together reach `ROUTE_MEMORY_GB` (76 GB) and otherwise stops with a message saying what is needed (`scripts/route_memory.sh`, seen to stop on a 47 GB machine without swap by `make route-memory`). Detailed routing of run `a2` on 12 threads took 1 h 38 min, with 71.2 GB of memory and swap in use at the peak, so this machine of 47 GB needs about 30 GB of swap space (runs/a2-route.rst); in the clean clone of ad3bf7c it took 1 h 16 min, with 48.3 GB of memory and 24.1 GB of swap at the peak |
 | `make eco` | an ECO on the routed database of the revision (`FLOW_VARIANT`), written as the revision with `e` appended (`flow/eco.tcl`). Threshold swaps come first, since a cell's R, L and SL flavours share one layout: clock buffers until the skew at SS is 70 ps or less, then the data cells of paths with under 5 ps of setup slack. Only a violation that the swaps leave, or a net in the router's last violation report, brings slew, setup and hold repair with new cells, legalisation of the touched cells only, rerouting of their nets and of the nets with a routing violation, and fill. The first session writes the database with those nets unrouted, and detailed routing runs in OpenROAD sessions of its own (`flow/eco_route.tcl`): a session that stops on a pin without access point (DRT-1231) names the pin's net, and the next one starts again from the unrouted database with that net's wires removed too, at most five sessions in all. The final report and the GDS follow |
 | `make bench`, `make mutants`, `make coverage` | the testbench, mutation and coverage runs through `signoff` |
 | `make model` | regenerates the scenario vectors from the reference model, replays them and checks the planned schedule |
