@@ -70,8 +70,15 @@ Its routing started with A0's two DRT-1231 nets. The first session stopped in pa
 
     [ERROR DRT-1231] Pin u_boundary.d_value\[16\]$_DFF_P_/SI does not have access point
 
-and the second session, with that pin's net (``net28973``) rerouted as well, had not ended when this
-record was written. Pins over 180 ps after routing, hold and setup on the new wires, and the
+The second session, with that pin's net (``net28973``) rerouted as well, stopped in pass 1 in the
+same way (the same 7,705 and 384 violations)::
+
+    [ERROR DRT-1231] Pin u_xbuf.g_column\[4\].entry_re\[5\]\[11\]$_DFFE_PP_/SE does not have access point
+
+and the third session, with ``net34153`` rerouted too, had not ended when this record was written.
+Each failed session costs about 20 minutes on this machine (pin access, pass 0 and pass 1 beside a
+sign-off run), and the make recipe allows five. The cause of these mid-route DRT-1231 stops is not
+known: pin access finds a point for every pin before routing (``#stdCellPinNoAp = 0`` in A0's ECO). Pins over 180 ps after routing, hold and setup on the new wires, and the
 sign-off of B0 are not yet measured.
 
 Trial on run a2 (b0t)

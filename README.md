@@ -74,10 +74,12 @@ the columns, so run `a2` alone still ends with those 29 violations.
 Open:
 
 - B0 (`make b0`, runs/b0-eco.rst) is being built on run `a2e`'s routed database and has no
-  sign-off run yet. Before its ECO, read with B0's constraints, A0 has 854 pins over 180 ps (worst
+  sign-off run yet: its ECO's first session ran (626 cells added, 137 resized, 95 of 137,388 moved,
+  1,367 nets to reroute), and its routing was in its third session after two DRT-1231 stops. Before its ECO, read with B0's constraints, A0 has 854 pins over 180 ps (worst
   least transition slack -42 ps) and hold at -0.7 ps (5 endpoints) with the 10 ps uncertainty.
 - The views of A0 are written (`make views-a0`, 14 minutes); B0's are not.
-- Release 1.0 and `signoff run --release` of either configuration have not run.
+- Release 1.0 is not made. `signoff run --release` on A0 (`signoff/qrd.toml -D rev=a2e`) had not
+  ended at this commit; on B0 it has not run.
 - The design is about 2.6 times the requirements' 50,000 cells (runs/synth-sizing.rst). Four lanes
   are kept because three cannot meet the 550-cycle limit.
 
