@@ -6,6 +6,9 @@ B0_VARIANT = b0
 B0_BASE ?= $(SIGNED)
 B0_RESULTS = $(FLOW_WORK)/results/asap7/qrd/$(B0_VARIANT)
 B0_START = $(FLOW_WORK)/results/asap7/qrd/$(B0_BASE)
+# margins of the threshold swaps on the routed wires (flow/b0_eco_swaps.tcl), in ps
+B0_SWAP_SLEW_MARGIN = 5
+B0_SWAP_SETUP_MARGIN = 5
 
 .PHONY: b0 signoff-b0
 
@@ -27,6 +30,11 @@ b0: $(B0_START)/6_final.odb
 	  RUN_SCRIPT=$(CURDIR)/flow/b0_eco.tcl RUN_LOG_NAME_STEM=6_0_b0_eco run
 	$(call eco_route,$(B0_RESULTS),b0_eco,$(B0_VARIANT),B0_SDC_FUNC=$(CURDIR)/constraints/qrd_b0_func.sdc \
 	  B0_SDC_SHIFT=$(CURDIR)/constraints/qrd_b0_shift.sdc ECO_AFTER_TCL=$(CURDIR)/flow/b0_eco_after.tcl)
+	# threshold swaps on the routed wires, for what the estimated wires of the first session missed
+	$(ORFS_COMMAND) FLOW_VARIANT=$(B0_VARIANT) NUM_CORES=$(ROUTE_CORES) \
+	  B0_SDC_FUNC=$(CURDIR)/constraints/qrd_b0_func.sdc B0_SDC_SHIFT=$(CURDIR)/constraints/qrd_b0_shift.sdc \
+	  B0_SWAP_SLEW_MARGIN=$(B0_SWAP_SLEW_MARGIN) B0_SWAP_SETUP_MARGIN=$(B0_SWAP_SETUP_MARGIN) B0_SWAP_HOLD_GUARD=5 \
+	  RUN_SCRIPT=$(CURDIR)/flow/b0_eco_swaps.tcl RUN_LOG_NAME_STEM=b0_eco_swaps run
 	$(ORFS_COMMAND) FLOW_VARIANT=$(B0_VARIANT) NUM_CORES=$(ROUTE_CORES) do-6_report do-gds
 
 # sign-off of B0 at its own limits, with the project's own checks beside it
