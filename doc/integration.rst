@@ -33,7 +33,8 @@ constraints.
      - ``constraints/qrd_b0_func.sdc``, ``constraints/qrd_b0_shift.sdc``
 
 B0 follows the foundry's B0 reliability guidance, and every other figure of B0 is A0's. Its ECO
-may resize cells and add buffers, and moves at most 3% of the instances. The clock tree, the
+may resize cells and add buffers, and moves at most 3% of the instances: it added 626 cells,
+resized 137, swapped the threshold of 39 more on the routed wires, and moved 95 (0.07%). The clock tree, the
 macros, the pins and the outline are those of A0, and ``signoff/qrd_b0.toml`` holds the tree, the
 pins, their order and the outline to A0's database. A0 is signed off with ``signoff/qrd.toml``
 and B0 with ``signoff/qrd_b0.toml``, and the result of each run is recorded in ``runs/``.
@@ -460,17 +461,24 @@ Rebuilding
 
 The repository rebuilds both revisions from its own checkout and the installed tools.
 ``make signoff ECO=1`` builds A0 (the flow of run ``a2`` to GDS and its ECO) and signs it off, while it
-builds B0 as an ECO of A0's routed database and signs it off at B0's limits. ``make views`` then
+builds B0 as an ECO of A0's routed database (repairs, rerouting of the touched nets, then threshold
+swaps on the routed wires) and signs it off at B0's limits. ``make views`` then
 writes the views of both. ``make b0`` rebuilds B0 alone from an existing A0 database, and
 ``make views-a0`` or ``make views-b0`` rewrites the views of one revision.
 
 Open items
 ----------
 
-A0 (run ``a2e``) is signed off: the whole sign-off run of ``signoff/qrd.toml`` on its routed and
-extracted layout ended ``SIGNOFF PASS``, with the project's own checks passing beside it
-(``runs/a2e-eco.rst``, ``runs/signoff.csv``). Its views are written by ``make views-a0``.
+Both revisions are signed off. A0 (run ``a2e``) ended ``SIGNOFF PASS`` in the whole sign-off run of
+``signoff/qrd.toml`` (``runs/a2e-eco.rst``), B0 (run ``b0``) in that of ``signoff/qrd_b0.toml``
+(``runs/b0-eco.rst``), each with the project's own checks passing beside it, and each passed
+``signoff run --release``. Their figures are in ``runs/signoff.csv``. ``make views`` wrote every
+view of both (``make views-a0`` and ``make views-b0``), so the views of both are hand-off views.
 
-B0 has no sign-off run yet. Its ECO on A0's database (``runs/b0-eco.rst``) was being routed when
-this was written, so its views, its figures and its sign-off are still to come. Until then only
-A0's views are hand-off views.
+Items that the SoC should know:
+
+* B0's routing moved the wires of 45 clock nets beside its rerouted signal nets. Their cells and
+  connections are A0's, and B0's timing models and figures are taken on B0's own wires. Sign-off
+  read B0's mean clk arrival at SS 0.4 ps under A0's (427.6 against 428.1 ps); balance the parent
+  against the views of the revision that it instantiates.
+* The SRAM timing, the SRAM power and the SRAM share of the drop are estimates (see Power above).

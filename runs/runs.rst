@@ -130,3 +130,13 @@ standard-cell area of the synthesised netlist with the SRAMs.
      - not routed
      - 23,535
      - ``b0-eco.rst``
+   * - b0
+     - 8c06bbb
+     - B0: ECO of ``a2e``'s routed database at B0's limits (flow of 4dc7455 and 42fb9b5): 626 cells added (163 hold buffers), 137 resized, 95 moved (0.07%), 1,371 nets rerouted in three sessions (two DRT-1231 retries), 0 violations; then 39 threshold swaps on the routed wires; GDS; whole sign-off ``SIGNOFF PASS``
+     - 5.7 (sign-off, SS)
+     - 0
+     - 3.2 (sign-off, FF, 10 ps uncertainty)
+     - 
+     - 0
+     - 23,535
+     - ``b0-eco.rst``

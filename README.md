@@ -18,48 +18,71 @@ flops, pink logic), the cell file (light pink) south-east, the boundary unit (bl
 
 ## Targets and results
 
-The A0 figures come from the whole sign-off run of run `a2e` (`signoff run signoff/qrd.toml
--D rev=a2e --record`, inside `make signoff ECO=1 RECORD=1`) on the routed and extracted layout, in
-a clean clone built from an empty build folder: RTL of commit 8c06bbb (frozen), flow of commit
-ad3bf7c to run `a2`'s GDS, the ECO of commit 9f4bb4a (runs/a2e-eco.rst), sign-off at commit 4dc7455.
-The first ECO attempt was stopped and the same `make signoff` started again at 9f4bb4a, which kept
-run `a2`'s stages. The B0 column is empty where B0 has no sign-off run yet (runs/b0-eco.rst).
+Both revisions are signed off. The A0 figures come from the whole sign-off run of run `a2e`
+(`signoff run signoff/qrd.toml -D rev=a2e --record`), the B0 figures from that of run `b0`
+(`signoff run signoff/qrd_b0.toml -D base=a2e --record`), each on the routed and extracted layout
+with the project's own checks beside it. Both were built in one clean clone from an empty build
+folder: RTL of commit 8c06bbb (frozen); A0 by the flow of commit ad3bf7c to run `a2`'s GDS and the
+ECO of commit 9f4bb4a (runs/a2e-eco.rst), signed off at 4dc7455; B0 on A0's routed database by the
+ECO of 4dc7455 and the threshold swaps of 42fb9b5 (runs/b0-eco.rst), signed off at 42fb9b5.
 
-| Target | Limit (A0) | A0, run `a2e` | B0 |
+| Target | Limit | A0, run `a2e` | B0, run `b0` |
 |---|---|---|---|
-| clk setup at SS (5% OCV, 31 ps) | no negative slack | +5.2 ps | not signed off |
-| hold at FF, func and shift (A0: 5 ps uncertainty, B0: 10 ps) | no negative slack | +4.3 ps | not signed off |
-| 8-user evaluation, steady state | at most 550 cycles | 509 cycles | the same RTL |
-| two-candidate extension of a 7-user prefix | at most 286 cycles | 258 cycles | the same RTL |
-| testbench against the model | every run passes | 12 of 12 runs | the same RTL |
-| gate-level simulation | every run passes | passes on the synthesised and final netlists | not signed off |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | the same RTL |
-| coverage | 90% of lines and branches | 99.5% of lines, 98.5% of branches | the same RTL |
-| cells | about 50,000 | 131,677 synthesised (119,270 without buffers and ties) | |
-| utilisation | 50% to 54% on the final database | 52.13% | not signed off |
-| skew within clk | at most 80 ps | 67.4 ps at SS (own check), 51.5 ps (sign-off's figure) | not signed off |
-| register clock pin transition at TT | at most 60 ps | 27.2 ps | not signed off |
-| hold buffers | under 8% of cell area | 2.63% | not signed off |
-| SLVT share | at most 35% | 5.99% | not signed off |
-| transitions (B0: 180 ps data) | 250 ps data | worst 222 ps at SS, 0 pins over | not signed off |
-| static IR drop | at most 3% | 2.58% VSS, 2.01% VDD | not signed off |
-| idle standard-cell power against the workload's, TT | at most 15% | 13.90% | not signed off |
-| power, workload at TT | reported | 130.3 mW | not signed off |
-| scan shift through all 12 chains | 0 failing | 0 failing | not signed off |
-| LVS | pass | pass | not signed off |
-| DRC | pass | pass on 105 of 522 windows | not signed off |
-| detailed routing | no violation | 0 violations, 0 opens, 0 shorts | not signed off |
-| RTL against the final netlist (`rtl`) | pass | pass (1 of 52,107 points on random cycles, u_rate.noise[13]) | not signed off |
-| instances moved by the B0 ECO | at most 3% | | 95 of 137,388 (0.07%) before routing, B0 ECO's own count |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 passed; n/a: frozen, antenna, rebuilt, levels, faults, record) | not signed off |
+| clk setup at SS (5% OCV, 31 ps) | no negative slack | +5.2 ps | +5.7 ps |
+| hold at FF, func and shift | no negative slack, with 5 ps (A0) or 10 ps (B0) of uncertainty | +4.3 ps | +3.2 ps |
+| 8-user evaluation, steady state | at most 550 cycles | 509 cycles | 509 cycles (the same RTL) |
+| two-candidate extension of a 7-user prefix | at most 286 cycles | 258 cycles | 258 cycles (the same RTL) |
+| testbench against the model | every run passes | 12 of 12 runs | 12 of 12 runs |
+| gate-level simulation | every run passes | passes on the synthesised and final netlists | passes on the synthesised and final netlists |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| coverage | 90% of lines and branches | 99.5% of lines, 98.5% of branches | 99.5% of lines, 98.5% of branches |
+| cells | about 50,000 | 131,677 synthesised (119,270 without buffers and ties) | the same netlist, 626 cells added by the ECO |
+| utilisation | 50% to 54% on the final database | 52.13% | 52.31% |
+| skew within clk | at most 80 ps | 67.4 ps at SS (own check), 51.5 ps (sign-off's figure) | 66.4 ps at SS (own check), 50.9 ps (sign-off's figure) |
+| register clock pin transition at TT | at most 60 ps | 27.2 ps | 27.0 ps |
+| hold buffers | under 8% of cell area | 2.63% | 2.68% |
+| SLVT share | at most 35% | 5.99% | 6.08% |
+| data transitions | at most 250 ps (A0), 180 ps (B0) | worst 222 ps at SS, 0 pins over | worst 173.6 ps at SS, 0 pins over |
+| static IR drop | at most 3% | 2.58% VSS, 2.01% VDD | 2.57% VSS, 2.02% VDD |
+| idle standard-cell power against the workload's, TT | at most 15% | 13.90% | 13.88% |
+| power, workload at TT | reported | 130.3 mW | 130.5 mW |
+| scan shift through all 12 chains | 0 failing | 0 failing | 0 failing |
+| LVS | pass | pass | pass |
+| DRC | pass | pass on 105 of 522 windows | pass on 105 of 522 windows |
+| detailed routing | no violation | 0 violations, 0 opens, 0 shorts | 0 violations, 0 opens, 0 shorts |
+| RTL against the final netlist (`rtl`) | pass | pass (1 of 52,107 points on random cycles, u_rate.noise[13]) | pass (the same point on random cycles) |
+| B0 frozen against A0 (ports, logic, clock tree, pins, pin order, outline) | no change | | no change (`frozen`); no clock-tree cell or macro changed or moved (own check) |
+| instances moved by the B0 ECO | at most 3% | | 95 (0.07% of the synthesised cells) |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 passed; n/a: frozen, antenna, rebuilt, levels, faults, record) | **SIGNOFF PASS** (29 passed; n/a: antenna, rebuilt, levels, faults, record) |
+| release bars (`signoff run --release`) | SIGNOFF PASS | **SIGNOFF PASS** (29 passed) | **SIGNOFF PASS** (30 passed) |
+
+## Release 1.0
+
+Release 1.0 is commit 5e99bd2: the RTL, constraints, flow and sign-off configurations that built
+and signed off both revisions, with B0's recorded figures. Later commits change only records and
+documents. `signoff run --release` ended `SIGNOFF PASS` on both configurations in the clean clone:
+`signoff/qrd.toml -D rev=a2e` (A0, 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults) and `signoff/qrd_b0.toml -D base=a2e` at 5e99bd2 (B0, 30 passed; not applicable: antenna,
+rebuilt, levels, faults). `make views` wrote every view of both revisions (`make views-a0`,
+14 minutes; `make views-b0`, 9 minutes; doc/integration.rst).
+
+The build was not one uninterrupted `make signoff ECO=1 RECORD=1`: the command was started in the
+clean clone at ad3bf7c, started again at 9f4bb4a after A0's first ECO attempt (which kept run
+`a2`'s stages), and was cut off by the end of a working session in B0's third routing session. The
+rest of B0 was then run as the recipe's own commands (the third routing attempt, and from 42fb9b5
+the threshold swaps, the final report and GDS, and `make signoff-b0`'s sign-off with its own
+checks). Between ad3bf7c and 5e99bd2 the flow changed only in stages that had not yet run when
+the change was made (A0's ECO from 9f4bb4a, B0's routing start from 4dc7455, B0's swaps from
+42fb9b5), with one exception: from 4dc7455 the ECO's routing session skips a retry net name that
+the database lacks, a case that A0's ECO routing, run before it, did not meet.
 
 ## State
 
-A0 (run `a2e`) is signed off: `SIGNOFF PASS` from the whole sign-off run above, with
-`signoff/pending` empty, and the project's own checks all pass beside it (utilisation, clock skew,
-hold buffers, SLVT share, idle power, scan shift, four-state reset). Its figures are recorded in
-runs/signoff.csv. The run is one `make signoff ECO=1 RECORD=1` in a clean clone, started again once
-at 9f4bb4a after its first ECO attempt had kept run `a2`'s 29 routing shorts (runs/a2e-eco.rst).
+A0 (run `a2e`) and B0 (run `b0`) are signed off: each ends `SIGNOFF PASS` in its whole sign-off
+run with `signoff/pending` empty, the project's own checks pass beside each (utilisation, clock
+skew, hold buffers, SLVT share, idle power, scan shift, four-state reset, and for B0 the frozen
+clock tree and macros), and each passes `signoff run --release`. Their figures are recorded in
+runs/signoff.csv.
 
 RTL freeze: commit 8c06bbb. The clock tree, routing and ECO runs called for no RTL change.
 
@@ -68,18 +91,27 @@ pass (`flow/array_map.tcl`), so that its final netlist passes `rtl` (runs/a2-rou
 routing of run `a2` took 1 h 16 min on 12 threads in the clean clone and left 29 violations, all on
 cells under the grid's M3 columns; the ECO moves those cells out of the columns, balances the clock
 by threshold swaps (skew at SS 82.9 to 67.9 ps), takes setup from -19.9 to +5.1 ps and routes its
-nets in sessions of its own to 0 violations. The flow's own placement does not yet keep cells out of
-the columns, so run `a2` alone still ends with those 29 violations.
+nets in sessions of its own to 0 violations.
+
+B0 starts from A0's routed database read with B0's constraints: 854 pins over 180 ps (worst
+222 ps) and hold at -0.7 ps (5 endpoints) with the 10 ps uncertainty. Its ECO added 626 cells
+(163 hold buffers), resized 137 and moved 95, and its 1,371 nets routed to 0 violations in the third
+session, after two DRT-1231 stops. On the routed wires 6 pins stood over 180 ps (185.3 ps) and setup
+at -8.8 ps, and 39 threshold swaps, which change no wire, took them to +6.4 ps of transition slack
+and +5.7 ps of setup (runs/b0-eco.rst).
 
 Open:
 
-- B0 (`make b0`, runs/b0-eco.rst) is being built on run `a2e`'s routed database and has no
-  sign-off run yet: its ECO's first session ran (626 cells added, 137 resized, 95 of 137,388 moved,
-  1,367 nets to reroute), and its routing was in its third session after two DRT-1231 stops. Before its ECO, read with B0's constraints, A0 has 854 pins over 180 ps (worst
-  least transition slack -42 ps) and hold at -0.7 ps (5 endpoints) with the 10 ps uncertainty.
-- The views of A0 are written (`make views-a0`, 14 minutes); B0's are not.
-- Release 1.0 is not made. `signoff run --release` on A0 (`signoff/qrd.toml -D rev=a2e`) had not
-  ended at this commit; on B0 it has not run.
+- The flow's own placement does not yet keep cells out of the grid's M3 columns, so run `a2` alone
+  ends with 29 routing violations; A0's ECO moves the 94 cells concerned. The fix at the source
+  needs a new placement and route of the flow.
+- An ECO's detailed routing can stop with DRT-1231 on a pin that the ECO did not touch: two such
+  stops in A0's ECO and two in B0's, each costing a session of 20 to 40 minutes. The recipe
+  retries up to five sessions; the cause is not known.
+- B0's routing moved the wires of 45 clock nets beside rerouted signal nets (their cells and
+  connections are A0's); the skew and hold figures above are measured on those wires.
+- An uninterrupted `make signoff ECO=1 RECORD=1` of the release commit, about six hours on this
+  machine, has not been run.
 - The design is about 2.6 times the requirements' 50,000 cells (runs/synth-sizing.rst). Four lanes
   are kept because three cannot meet the 550-cycle limit.
 
@@ -114,7 +146,7 @@ by side 23.2, because the flow itself slowed from 14.4 to 20.0 minutes.
 | `make lanes` | the cell count at LANES 3, 4 and 5 |
 | `make xcheck`, `make docs` | the four-state reset simulation, and a check of the documents |
 | `make rangecheck` | the testbench's runs with a check bound into the cell file that stops on any access past the last row of a column, and that check seen to fail on a bad write and a bad read (`tb/cell_file_bounds.sv`) |
-| `make b0` | revision B0: an ECO of A0's routed database to B0's limits (`flow/b0_eco.tcl`, constraints `constraints/qrd_b0_*.sdc`): pins over 180 ps and hold endpoints under the 10 ps uncertainty are found by query and fixed by resizing first and new buffers where that is not enough; only new and resized cells are legalised and only their nets rerouted, in routing sessions of their own as in `make eco`; the clock tree and macros are held. Then fill, the final report and the GDS in `build/flow/results/asap7/qrd/b0` |
+| `make b0` | revision B0: an ECO of A0's routed database to B0's limits (`flow/b0_eco.tcl`, constraints `constraints/qrd_b0_*.sdc`): pins over 180 ps and hold endpoints under the 10 ps uncertainty are found by query and fixed by resizing first and new buffers where that is not enough; only new and resized cells are legalised and only their nets rerouted, in routing sessions of their own as in `make eco`; the clock tree and macros are held. On the routed and extracted wires, threshold swaps alone (`flow/b0_eco_swaps.tcl`, no wire or cell moves) then take every pin to 5 ps under its transition limit and every path to 5 ps of setup slack where a data cell has a faster twin. Then the final report and the GDS in `build/flow/results/asap7/qrd/b0` |
 | `make signoff` | the flow to GDS, then the whole sign-off of A0 (`signoff/qrd.toml`) with the project's own checks beside it, while B0 is built on A0's routed database and signed off (`signoff/qrd_b0.toml`) with its own checks; `make signoff ECO=1` runs the ECO first and signs off its revision as A0, and `RECORD=1` writes each run's figures to `runs/signoff.csv`. `make signoff-a0` and `make signoff-b0` run one revision (`make own-checks` runs the checks alone) |
 | `make views` | the hand-off views of both revisions (GDS, LEF abstract, Liberty at SS, TT and FF, SPEF at each corner, netlist, standalone SDC of each mode, pin order) in `build/views`; see `doc/integration.rst` |
 
