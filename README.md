@@ -60,10 +60,10 @@ ECO of 4dc7455 and the threshold swaps of 42fb9b5 (runs/b0-eco.rst), signed off 
 
 Release 1.0 is commit 5e99bd2: the RTL, constraints, flow and sign-off configurations that built
 and signed off both revisions, with B0's recorded figures. Later commits change only records and
-documents. `signoff run --release` ended `SIGNOFF PASS` on both configurations in the clean clone:
-`signoff/qrd.toml -D rev=a2e` (A0, 29 passed; not applicable: frozen, antenna, rebuilt, levels,
-faults) and `signoff/qrd_b0.toml -D base=a2e` at 5e99bd2 (B0, 30 passed; not applicable: antenna,
-rebuilt, levels, faults). `make views` wrote every view of both revisions (`make views-a0`,
+documents. `signoff run --release` at 5e99bd2 ended `SIGNOFF PASS` on both configurations in the
+clean clone: `signoff/qrd.toml -D rev=a2e` (A0, 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults; the same at c91fc1d) and `signoff/qrd_b0.toml -D base=a2e` (B0, 30
+passed; not applicable: antenna, rebuilt, levels, faults). `make views` wrote every view of both revisions (`make views-a0`,
 14 minutes; `make views-b0`, 9 minutes; doc/integration.rst).
 
 The build was not one uninterrupted `make signoff ECO=1 RECORD=1`: the command was started in the
