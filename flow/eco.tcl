@@ -38,14 +38,16 @@ puts "after the swaps: clock skew $skew ps at slow"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# new cells and routing only where the swaps leave a violation
+# new cells and routing only where the swaps leave a violation, or hold slack under its margin (in
+# run a4e the swaps left hold at +1.2 ps, under release 1.0's +4.3 ps)
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
 set electrical [string trim [sta::redirect_string_end]]
 source $::env(FLOW_DIR)/eco_steps.tcl
 set violation_nets [eco_violation_nets $::env(REPORTS_DIR)/$::env(ECO_BASE)/5_route_drc.rpt]
 puts "ECO: [llength $violation_nets] nets in the routing violations of the base"
-set rebuild [expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0 || $electrical ne ""
+set rebuild [expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < $::env(ECO_HOLD_MARGIN) * 1e-12
+  || $electrical ne ""
   || [llength $violation_nets] > 0}]
 puts "ECO: [expr {$rebuild ? "repair with new cells and rerouting follows" : "no cell added, no wire changed"}]"
 

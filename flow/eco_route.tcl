@@ -2,9 +2,9 @@
 # A0, b0_eco for B0). The ECO's first session leaves the database with the repaired nets' wires
 # removed and their new guides as RESULTS_DIR/<stem>_unrouted.odb.
 #
-# A placed cell can leave an untouched neighbour's pin without an access point, and the router then
-# stops with DRT-1231. Once detailed_route has failed, the database in memory has lost its wires (a
-# second call in the same session routed the whole design again), so the pin's net is written to
+# Before routing, nets whose wire meets a pin away from its access points lose their wires, since the
+# router would otherwise stop on such a pin with DRT-1231 (see below). As a guard, once detailed_route
+# has failed on such a pin all the same, the database in memory has lost its wires (a second call in the same session routed the whole design again), so the pin's net is written to
 # <stem>_extra_nets.txt, the marker <stem>_retry is written, and the session ends with an error. The
 # make recipe (eco_route in the Makefile) then starts this script again, which removes the wires of
 # every net in that file too before routing. On success the stage writes 6_1_fill.odb, after antenna
@@ -32,6 +32,18 @@ foreach name $extra {
     odb::dbWire_destroy [$net getWire]
   }
   puts "$stem: $name routed again after an earlier DRT-1231"
+}
+
+# A wire that the router joined to a pin away from the pin's access points (an M2 wire over the body
+# of SDFHx1's SE, SI or D pin) stops this session's router with DRT-1231 in any window that holds the
+# join but none of the access points (flow/pin_contacts.tcl): those nets are routed again too.
+source $::env(FLOW_DIR)/pin_contacts.tcl
+set far [far_pin_contacts $::env(REPORTS_DIR)/${stem}_far_contacts.txt]
+foreach name $far {
+  set net [$block findNet $name]
+  if {[$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
 }
 
 # B0 holds the clock tree's wires as A0 left them

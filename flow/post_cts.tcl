@@ -24,6 +24,89 @@ proc clock_root {net} {
   }
 }
 
+# Stray sinks: the builder can hang a register on a trunk buffer that also drives buffers below it
+# (run a4: u_xbuf.g_column[3].entry_im[2][3] alone on clkbuf_5_16_0_array_clk, 28 ps ahead of every
+# leaf at SS on the routed wires, and the earliest sink of the tree). Each such register (up to four on
+# a net) moves to the leaf net below that buffer whose leaf buffer stands nearest to it, so that it is
+# clocked with the leaves of its own branch.
+proc clock_children {net} {
+  # the clock buffers that a net drives, and the registers on it
+  set buffers {}
+  set registers {}
+  foreach sink [$net getITerms] {
+    if {![$sink isInputSignal]} {
+      continue
+    }
+    set master [[$sink getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
+      lappend buffers [$sink getInst]
+    } elseif {([$master isSequential] && ![string match ICG* [$master getName]]) || [$master isBlock]} {
+      lappend registers $sink
+    }
+  }
+  return [list $buffers $registers]
+}
+
+proc leaf_nets_below {net} {
+  set leaves {}
+  lassign [clock_children $net] buffers registers
+  foreach buffer $buffers {
+    set out [[driver_of_inst $buffer] getNet]
+    lassign [clock_children $out] below_buffers below_registers
+    if {[llength $below_buffers] == 0 && [llength $below_registers] > 0} {
+      lappend leaves [list $out $buffer]
+    } else {
+      lappend leaves {*}[leaf_nets_below $out]
+    }
+  }
+  return $leaves
+}
+
+proc driver_of_inst {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "clock buffer [$inst getName] has no output"
+}
+
+set strays 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  lassign [clock_children $net] buffers registers
+  # a full leaf net beside a buffer is the builder's own choice; a few registers are strays
+  if {[llength $buffers] == 0 || [llength $registers] == 0 || [llength $registers] > 4} {
+    continue
+  }
+  set leaves [leaf_nets_below $net]
+  if {[llength $leaves] == 0} {
+    continue
+  }
+  foreach sink $registers {
+    lassign [[$sink getInst] getLocation] x y
+    set best ""
+    foreach leaf $leaves {
+      lassign $leaf leaf_net leaf_buffer
+      lassign [$leaf_buffer getLocation] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    lassign $best leaf_net leaf_buffer
+    $sink disconnect
+    $sink connect $leaf_net
+    incr strays
+    puts "stray sink [[$sink getInst] getName]/[[$sink getMTerm] getName] moved from [$net getName] to\
+      [$leaf_net getName] ([expr {$best_distance / [$block getDbUnitsPerMicron]}] um to its buffer)"
+  }
+}
+puts "stray sinks moved to a leaf net: $strays"
+
 # Leaf nets: clock nets that reach a register. Their buffers' inputs all arrive at about one time.
 set parents {}
 foreach net [$block getNets] {

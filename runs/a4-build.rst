@@ -1,0 +1,134 @@
+Runs a4, a4e and a5: the release 1.1 flow past routing
+======================================================
+
+Run ``a4`` is the committed release 1.1 flow (grid, pins and tree settings of ca2a459) on RTL
+8c06bbb, built to global routing in an earlier session and taken on here through detailed routing,
+fill, the final report and A0's ECO (``a4e``). Run ``a5`` is run ``a4`` from the clock tree on, with
+the stray sink of the tree moved (below). The probes of this record ran on copies of run ``a3v``'s
+routed database (``5_2_route.odb``, the flow's own route of the release 1.1 grid), with the
+variables named beside each.
+
+Detailed routing of the flow, run a4
+------------------------------------
+
+12 threads (``ROUTE_CORES``), swap on the machine but not used by the router:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - Violations after it
+     - 35,461
+     - 4,433
+     - 2,958
+     - 130
+     - 0
+   * - Elapsed
+     - 13 min 37 s
+     - 14 min 11 s
+     - 7 min 57 s
+     - 3 min 17 s
+     - 25 s
+
+The router ended at 0 violations after pass 4, in 39 min 31 s of routing and 45 min 01 s for the
+whole step (pin access 3 min 35 s), with a peak of 33.8 GB by the router's own count and 34.6 GB of
+process memory (run ``a3v``, 8 threads: 0 after pass 6, 1 h 02 min, 34.6 GB).
+
+DRT-1231 at its cause
+---------------------
+
+The probe that stopped with DRT-1231 in an earlier session (runs/a3-grid.rst) named
+``g_unit[1].g_pair.u_lane_x.a_im[20]`` SE. Read in run ``a3v``'s routed database (scripts of the
+probe in this record's text; coordinates in database units of 1 nm):
+
+.. code-block:: text
+
+   inst g_unit\[1\].g_pair.u_lane_x.a_im\[20\]$_DFF_P_ SDFHx1_ASAP7_75t_L at 99684 121500 R0
+   pin shape (cell coords) M2 211 36 1229 54        <- the SE pin's body, 1.02 um long
+   pin shape (cell coords) M1 216 27 234 144 ...    <- M1 at both ends
+   pref ap M1 225 45 (cell coords)                  <- its access point, at the left end (x 99909)
+   wire M2 100881 121536 101070 121554              <- the net's wire meets the body at its right end
+   gcell lines near: x ... 100320 100890 101460 ...
+
+The router joined the pin with an M2 wire laid over the right end of the pin's M2 body, 1 um from
+the pin's access point, with a gcell line (x = 100890) between the two. A later routing session
+routes in windows whose edges lie on gcell lines. In a window that holds the join but not the
+access point, the router finds the pin through the net's wire (``initNets_searchRepair``), keeps
+none of its access points, since none lies in the window, and stops with "Pin ... does not have
+access point". The same session of the flow's own route never reads its own wires back from the
+database, so only an ECO's session meets it, and it meets it on the same pins every time, since the
+windows and the wires repeat.
+
+``flow/pin_contacts.tcl`` lists every net whose wire segment meets one of its pins outside the gcell
+of the pin's preferred access point (vias are left out: a via lands on a pin at an access point).
+On run ``a3v``'s routed database, in 40 s:
+
+.. code-block:: text
+
+   far pin contacts: 2,729 nets; by pin: SDFHx1 SI 1,595, SE 774, D 359; XNOR2x1 B 1
+
+The SE, SI and D pins of SDFHx1, the scan flop of every register, have long M2 bodies. Four of the five pins
+on which ECO sessions stopped so far are SE or SI pins, and the fifth a D pin. The first version of
+the list, which counted vias too, named 56,685 nets, since the router joins most pins at an access
+point other than the preferred one; it was not used.
+
+Probe ``tb`` (12 threads): the wires of 400 nets beside clock buffers removed, as in the earlier
+probe, and also those of the 2,695 far-contact nets that the list then named, then routed for six
+passes: 6,896, 641, 328, 7, 2 and 2 violations, 20 min 44 s, peak 35.0 GB, and no DRT-1231. The
+ECO's routing sessions (``flow/eco_route.tcl``) now remove those nets' wires before they route, and
+the retry loop stays as a guard.
+
+Clock wires in B0's routing
+---------------------------
+
+Probe ``tb`` also set the clock nets' wire type to FIXED instead of making them special. Its route
+ended without the crash of the special-net probe, but 37 of the 1,734 clock nets had other wires
+after it (``clk_regs``, ``clknet_0_clk``, ``clknet_0_boundary_clk`` and others), so the router does
+not keep a FIXED net's wires, and that way was not taken.
+
+Probe ``ta`` (7 threads, beside run ``a5``'s clock tree and run ``a4e``'s sign-off, with swap in
+use): the same wires removed, the far-contact nets' too, the clock nets held as special nets as
+before (``flow/hold_clock_wires.tcl``), and the router's stored pin-access catalog cleared first
+(every instance's index set to -1, every master's entries and the block's access points removed, as
+on a placed database; highest index in use 3). Six passes: 7,092 violations after pass 0, 2 after
+pass 5; no crash, no DRT-1231, and after the wires went back, 0 of the 1,734 clock nets had other
+wires. The earlier probe without the clearing crashed in the router's access-point writer. This
+probe changed two things at once (the catalog and the far-contact nets), so which of them removed
+the crash was not separated. ``hold_clock_wires`` now clears the catalog after holding the nets
+(``clear_pin_access``, which stops on an index above 15 rather than leave entries behind).
+
+Clock tree: a stray sink
+------------------------
+
+A0's ECO of run ``a4`` (``a4e``) read skew at SS, with the OCV derates, of 108.4 ps before its swaps
+and 82.2 ps after nine swaps, when no buffer was left to swap, above the 80 ps target. The earliest
+sink was always ``u_xbuf.g_column[3].entry_im[2][3]``. The arrivals by leaf buffer on run ``a4``'s
+routed wires (without derates) show why:
+
+.. code-block:: text
+
+   leaf driver                    cell        sinks  min ps
+   clkbuf_5_16_0_array_clk        BUFx12         1   218.1   <- a trunk buffer of the array branch
+   clkbuf_leaf_150_array_clk      BUFx12        26   246.3   <- the earliest true leaf
+   ...
+   clkbuf_1_1__f_g_prefix_bank... BUFx12         2   284.5   <- the latest
+
+   branch                         sinks    min ps   mean ps    max ps
+   u_gate_array registers          8564     218.1     250.8     254.1
+   spread at SS: 66.5 ps
+
+The builder hung one register on a trunk buffer that also drives the buffers below it, 28 ps ahead
+of every leaf. ``flow/post_cts.tcl`` now moves any register on such a net (up to four) to the leaf
+net below it whose buffer stands nearest: in run ``a5``, this one register, to
+``clknet_leaf_62_array_clk``, 8 um from its buffer.
+
+Sign-off of run a4e
+-------------------
+
+``make signoff-a0 FLOW_VARIANT=a4 ECO=1 BUILT=1`` was run on run ``a4e`` to find what the new grid
+and pins meet at sign-off before the release build.
