@@ -24,7 +24,10 @@ report_check_types -max_slew -max_capacitance -violators
 # the other's worst slack fall further.
 source $::env(FLOW_DIR)/vt_swap.tcl
 set setup_floor [expr {min([sta::worst_slack_cmd max] * 1e12, 0.0)}]
-set hold_floor [expr {min([sta::worst_slack_cmd min] * 1e12, 0.0)}]
+# A swap that slows the early side of the tree may cost hold down to ECO_CLOCK_HOLD_ALLOWANCE ps below
+# zero (or below the hold slack it starts from), since hold under its margin is then repaired with
+# new cells. Without it, run a5e's balancing stopped at 79.9 ps, each slower swap undone at -0.0 ps.
+set hold_floor [expr {min([sta::worst_slack_cmd min] * 1e12, 0.0) - $::env(ECO_CLOCK_HOLD_ALLOWANCE)}]
 set swaps [vt_balance_clock slow $::env(QRD_SDC) $::env(ECO_SKEW_TARGET) $setup_floor $hold_floor 40 1]
 lappend swaps {*}[vt_repair_setup $::env(ECO_SETUP_MARGIN) [expr {$::env(ECO_HOLD_MARGIN) + 5}] 20]
 set report [open $::env(REPORTS_DIR)/6_eco_swaps.txt w]

@@ -132,3 +132,33 @@ Sign-off of run a4e
 
 ``make signoff-a0 FLOW_VARIANT=a4 ECO=1 BUILT=1`` was run on run ``a4e`` to find what the new grid
 and pins meet at sign-off before the release build.
+
+It ended ``SIGNOFF FAIL`` on ``record`` alone, after 33 min: 28 checks passed, among them ``grid``,
+``drc`` (0 violations), ``lvs``, ``ir``, ``routing``, ``slack`` and ``sdc`` on the release 1.1 grid
+and pin plan. ``record`` failed on two figures that release 1.1 changes against release 1.0's
+runs/signoff.csv, which only a recording run may rewrite:
+
+.. code-block:: text
+
+   power_mw        122.97, recorded as 130.34 (within 2.61)
+   wire_length_um  7.1052e+05, recorded as 7.3236e+05 (within 1.46e+04)
+   setup_slack_ns  0.017372 (recorded 0.005229); hold_slack_ns 0.001185 (recorded 0.004259)
+   ir_drop_pct 2.59 (18.1 mV); utilisation_pct 51.41; drc_violations 0; router_violations 0
+
+Of the project's own checks, ``clock_skew`` failed at 82.6 ps (target 80 ps); utilisation 51.41%,
+hold buffers 2.55%, SLVT 5.53%, idle power 13.05%, scan shift and xcheck passed. Hold at FF,
++1.2 ps, is under release 1.0's +4.3 ps: the ECO changed no cell, since it repaired only below zero
+slack; it now repairs hold under its 5 ps margin.
+
+A0's ECO of run a5
+------------------
+
+Run ``a5`` (the stray sink moved) read skew at SS, with derates, of 94.2 ps before the tree's swaps
+and 60.0 ps after 24 of them, on estimated wires (run ``a4``: 106.1 and 76.7 ps after 25). On the
+routed wires A0's ECO read 88.1 ps before its swaps (run ``a4``: 108.4 ps). Its balancing stopped at
+79.9 ps after four swaps: each swap that would slow the early side (the ``boundary`` branch) was
+undone at -0.0 ps of hold, since the floor was the starting hold slack or zero. Hold repair with new
+cells follows anyway whenever hold is under its 5 ps margin, so the floor now lies
+``ECO_CLOCK_HOLD_ALLOWANCE`` (15 ps) lower. The ECO's first session with it, on the same database
+(``a5x``, first session only): 8 swaps, skew 70.0 ps (the ECO's target), setup +6.4 ps, hold -1.1 ps
+before repair, which then added or changed one cell and rerouted two nets.
