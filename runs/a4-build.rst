@@ -162,3 +162,79 @@ cells follows anyway whenever hold is under its 5 ps margin, so the floor now li
 ``ECO_CLOCK_HOLD_ALLOWANCE`` (15 ps) lower. The ECO's first session with it, on the same database
 (``a5x``, first session only): 8 swaps, skew 70.0 ps (the ECO's target), setup +6.4 ps, hold -1.1 ps
 before repair, which then added or changed one cell and rerouted two nets.
+
+Rehearsal of the release build on run a5
+----------------------------------------
+
+Run ``a5`` (the flow of ef6e55d, from run ``a4``'s placement) was taken through A0's ECO, A0's whole
+sign-off, B0 and B0's sign-off, with B0 built beside A0's sign-off (swap on the machine: memory and
+swap in use peaked at 47.8 GB and 13.1 GB while A0's sign-off ran beside B0's first session and
+routing, sampled every 30 s). It is a rehearsal, not the release build: it did not start from a clean checkout, and A0's
+ECO ran before the 15 ps hold allowance above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - clock tree (8 threads)
+     - 37 min 09 s
+     - skew at SS 94.2 ps before the swaps, 60.0 ps after 24
+   * - global route (12 threads)
+     - 11 min 29 s
+     - no overflow
+   * - detailed route of the flow (12 threads)
+     - 45 min 40 s
+     - 34,930 / 4,599 / 3,214 / 155 / 0 violations after passes 0 to 4; peak 35.7 GB
+   * - A0's ECO (``a5e``)
+     - 45 min with report and GDS
+     - 4 swaps, skew 88.1 to 79.9 ps by its own reading; 6 cells added or changed; 2,690
+       far-contact nets and 12 own nets routed in one session (24 min, peak 35.5 GB) to 0
+       violations, no DRT-1231
+   * - A0's whole sign-off
+     - 25 min (beside B0)
+     - ``SIGNOFF FAIL``: 27 passed, failed ``clocks`` and ``record`` (below)
+   * - B0's ECO (``b0`` on ``a5e``)
+     - 40 min to its routed database
+     - 403 cells added, 47 resized, 26 of 134,614 moved (0.02%); 728 clock nets held as special
+       nets, the pin-access catalog cleared (highest index 3), 2,528 far-contact nets and 802 own
+       nets routed in one session (24 min, peak 33.1 GB) to 0 violations, no DRT-1231, no crash
+
+A0's sign-off of ``a5e``: setup +8.1 ps, hold +4.9 ps, IR drop 2.58%, 0 DRC and router violations,
+LVS passing. ``record`` failed on power (122.93 mW, recorded 130.34) and wire length (710,400 um,
+recorded 732,360), both release 1.1's own and rewritten only by the recording build. ``clocks``
+failed on port skew at FF:
+
+.. code-block:: text
+
+   fail port_skew/func/FF/clk: 0.052647 ns (at most 0.050863),
+        u_chan_load.beat_data_q[11]$_DFFE_PP_/CLK at 0.2821, mean 0.2295; 26 of 392 port registers over
+   (run a4e: 0.048329 ns, passing; SS 0.0445, TT 0.0493 in a5e)
+
+The own check ``clock_skew`` failed at 83.2 ps (utilisation 51.41%, hold buffers 2.54%, SLVT
+5.53%, scan shift and xcheck passed).
+
+Why the flow cannot see the port skew: the flow times the routed database with its own extraction
+(OpenRCX with the platform's rules). Timed with sign-off's own SPEF of ``a5e`` instead
+(``parasitics/FF.spef`` and ``SS.spef`` of the sign-off run, given as ``SPEF`` to
+``scripts/port_arrivals.tcl`` and ``scripts/clock_branches.tcl``), the clock arrives about 100 ps
+later and in another order:
+
+.. code-block:: text
+
+   port registers of clk at FF (370, found by tracing from the ports, AHB and scan left out):
+     flow extraction   mean 183.3 ps, earliest u_chan_load.beat_data_q[12] 177.6, latest u_desc_queue.spare_data[8] 185.6
+     sign-off's SPEF   mean 262.3 ps, earliest u_res_out.m_res_tdata[27] 249.2, latest u_chan_load.beat_data_q[13] 301.0
+   all sinks of clk at SS, without derates (scripts/clock_branches.tcl):
+     flow extraction   spread 40.6 ps
+     sign-off's SPEF   free registers 341.7 to 410.8 ps, array branch 352.9 to 389.5; spread 69.1 ps
+
+So the channel stream's registers, latest by sign-off's parasitics, are the earliest port registers
+by the flow's, and every balancing step of the flow (the tree's swaps, the ECO's) works on the
+flow's figures. The cause of the difference (via resistance, which sign-off counts as for its IR
+check, or the layers of the west edge's clock wires) was not settled. The step that follows from
+it: let A0's ECO, and the own clock-skew check, time with sign-off's extraction of the database
+they judge, as ``signoff help closing`` describes for ECOs (``read_spef -corner`` of sign-off's
+``parasitics/CORNER.spef``), and hold the port registers within 5% of the period at every corner
+there.

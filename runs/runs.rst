@@ -162,11 +162,51 @@ standard-cell area of the synthesised netlist with the SRAMs.
      - ``a3-grid.rst``
    * - a4
      - 8c06bbb
-     - ``a3`` with the committed flow of ca2a459 (per-net edge straps, short rail vias, tree clusters of 25 um and a buffer every 40 um): global route, no overflow; skew at SS on estimated wires 84.7 ps after the tree's swaps
+     - ``a3`` with the committed flow of ca2a459 (per-net edge straps, short rail vias, tree clusters of 25 um and a buffer every 40 um): global route, no overflow; skew at SS on estimated wires 84.7 ps after the tree's swaps; detailed routing of the flow (12 threads) 0 violations after pass 4, 45 min, 34.6 GB peak; final report and GDS
      - 11.1 (after global-route repair, estimated wires)
      -
      -
      - 0
-     - not routed
+     - 0
      - 23,535
-     - ``a3-grid.rst``
+     - ``a3-grid.rst``, ``a4-build.rst``
+   * - a4e
+     - 8c06bbb
+     - A0's ECO of ``a4``: 9 threshold swaps, no cell added; whole sign-off ``SIGNOFF FAIL`` on ``record`` alone (power and wire length of release 1.1 against release 1.0's record); own check ``clock_skew`` 82.6 ps, over 80
+     - 17.4 (sign-off, SS)
+     -
+     - 1.2 (sign-off, FF)
+     - 0
+     - 0
+     - 23,535
+     - ``a4-build.rst``
+   * - a5
+     - 8c06bbb
+     - ``a4``'s placement with the flow of ef6e55d (stray sink of the tree moved): skew at SS on estimated wires 60.0 ps after the tree's swaps; detailed routing of the flow 0 violations after pass 4, 45 min 40 s, 35.7 GB peak
+     -
+     -
+     -
+     - 0
+     - 0
+     - 23,535
+     - ``a4-build.rst``
+   * - a5e
+     - 8c06bbb
+     - A0's ECO of ``a5`` (before the 15 ps hold allowance): 4 swaps, 6 cells, one routing session, no DRT-1231; sign-off ``SIGNOFF FAIL`` on ``clocks`` (port skew at FF 52.6 ps, limit 50.9) and ``record``; own check ``clock_skew`` 83.2 ps
+     - 8.1 (sign-off, SS)
+     -
+     - 4.9 (sign-off, FF)
+     - 0
+     - 0
+     - 23,535
+     - ``a4-build.rst``
+   * - b0 (on a5e)
+     - 8c06bbb
+     - B0's ECO of ``a5e``: 403 cells added, 47 resized, 26 moved (0.02%); 728 clock nets held, one routing session to 0 violations, no DRT-1231, no crash
+     -
+     -
+     -
+     - 0
+     - 0
+     - 23,535
+     - ``a4-build.rst``

@@ -1,6 +1,6 @@
 # Clock arrivals at SS by branch of the clk tree: each clock gate's branch and the free-running one,
 # registers and SRAM clock pins apart, without the OCV derates. Placed databases use estimated wires,
-# routed ones extracted wires.
+# routed ones extracted wires, or the parasitics in SPEF if that is set.
 source [file dirname [info script]]/kit_libs.tcl
 set platform $::env(FLOW_HOME)/platforms/asap7
 foreach file [kit_libs SS] {
@@ -17,7 +17,10 @@ foreach net [$block getNets] {
     break
   }
 }
-if {$routed} {
+if {[info exists ::env(SPEF)]} {
+  # another set of parasitics, for example a sign-off run's parasitics/SS.spef
+  read_spef $::env(SPEF)
+} elseif {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 } else {

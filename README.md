@@ -81,7 +81,7 @@ the database lacks, a case that A0's ECO routing, run before it, did not meet.
 ## Release 1.1, in progress
 
 Main carries the floorplan and flow of release 1.1, which has not yet been built through sign-off.
-What changed, and what each change has shown so far (runs/a3-grid.rst):
+What changed, and what each change has shown so far (runs/a3-grid.rst, runs/a4-build.rst):
 
 - Power grid: the rails reach the M8 and M9 mesh through M7 straps of 0.16 um every 5.4 um (VSS and
   VDD in turn) in place of 0.544 um every 21.6 um a net, so each via stack leaves pads of 0.1 um
@@ -97,9 +97,39 @@ What changed, and what each change has shown so far (runs/a3-grid.rst):
   its unit, and clk at the centre of its sinks (doc/pins.rst, doc/spec.rst).
 - `make signoff` signs A0 off before it builds B0, so that A0's sign-off no longer runs beside B0's
   routing, and the memory check before detailed routing counts memory without swap.
-- B0 holds the clock nets' wires during its routing sessions (`flow/hold_clock_wires.tcl`), and
-  the own check `frozen_tree` now fails on a clock net whose wires changed.
+- B0 holds the clock nets' wires during its routing sessions (`flow/hold_clock_wires.tcl`): they
+  stand as special nets, and the router's stored pin-access catalog is cleared first, without which
+  the router crashed while writing its access points back. The own check `frozen_tree` now fails
+  on a clock net whose wires changed.
+- DRT-1231 at its cause (runs/a4-build.rst): the router may join the long M2 body of SDFHx1's SE,
+  SI or D pin with a wire away from the pin's access points; a later session's routing window that
+  holds the join but none of the access points stops. An ECO's routing session now routes those
+  nets again first (`flow/pin_contacts.tcl`; 2,690 nets in run `a5e`), and A0's ECO of run `a5`
+  routed in one session with no DRT-1231. The retry loop stays as a guard.
+- Clock tree: a register that the builder hangs on a trunk buffer moves to the nearest leaf below
+  it (`flow/post_cts.tcl`; one register in run `a4`, 28 ps ahead of every leaf). Skew at SS after
+  the tree's swaps on estimated wires: 60.0 ps in run `a5` (76.7 in run `a4`). A0's ECO may let a
+  slower clock swap cost hold down to 15 ps below zero, since hold under its 5 ps margin is then
+  repaired with new cells.
 - The changed plan was reviewed before any run on it (doc/design_review.rst, G1 to G9).
+
+Run `a5` (the flow of ef6e55d) was built as a rehearsal of the release build, from run `a4`'s
+placement rather than from a clean checkout, with B0 built beside A0's sign-off (runs/a4-build.rst):
+the flow's own detailed routing ended at 0 violations after pass 4 (45 min 40 s on 12 threads,
+peak 35.7 GB); A0's ECO (`a5e`, before the 15 ps allowance) added or changed 6 cells and routed
+2,702 nets in one session to 0 violations (24 min). Its whole sign-off ended `SIGNOFF FAIL` on two
+checks, 27 passed (among them `drc`, `lvs`, `ir` at 2.58%, `grid`, `routing` and `slack`: setup
++8.1 ps, hold +4.9 ps):
+
+- `clocks`: port skew at FF, 52.6 ps against 50.9 ps (5% of the period), 26 of 392 port registers
+  over; the latest are the channel stream's registers in `u_chan_load` on the free-running branch.
+  Run `a4e` passed it at 48.3 ps. Not yet mended.
+- `record`: power (122.9 mW) and wire length (710,400 um) differ from release 1.0's recorded
+  figures, which only the recording build of release 1.1 rewrites.
+
+Of the own checks, `clock_skew` failed at 83.2 ps (the ECO's balancing had stopped at 79.9 ps by
+its own reading; with the hold allowance, the ECO's first session on the same database reached
+70.0 ps).
 
 ## State
 
@@ -128,27 +158,28 @@ and +5.7 ps of setup (runs/b0-eco.rst).
 Open (release 1.0's items, with what release 1.1 has done about each so far):
 
 - The flow's own route of release 1.0 ends at 29 violations on cells under the grid's M3 columns,
-  and A0's ECO moves the 94 cells concerned. On the release 1.1 grid, run `a3v`'s detailed routing
-  (the flow's own, on 8 threads) ended at 0 violations after pass 6 in 1 h 02 min, with 4,771
-  violations after pass 1 against 6,903 (runs/a3-grid.rst), and A0's ECO no longer moves cells.
-  Run `a3v` was run `a3`'s global route with the short rail vias applied; the committed flow (run
-  `a4`, per-net edge straps and the new clock-tree settings) has been built only to global routing.
-- An ECO's detailed routing can stop with DRT-1231 on a pin that the ECO did not touch: two such
-  stops in A0's ECO and two in B0's, on the same pins in the release check. Three of the four pins
-  stand at the edge of an M3 obstruction of release 1.0's grid, where a pin can leave only on M2;
-  release 1.1 has no obstructions. The fourth is not explained, and an ECO-like test route on the
-  new grid (clock nets set dont_touch) stopped with DRT-1231 on an untouched SE pin, so the cause is
-  not settled. The retry loop stays.
+  and A0's ECO moves the 94 cells concerned. On the release 1.1 grid the flow's own detailed
+  routing ends at 0 violations: after pass 6 in run `a3v` (8 threads), after pass 4 in runs `a4`
+  and `a5` (12 threads, 45 min, peak 34.6 and 35.7 GB), and A0's ECO no longer moves cells.
+- DRT-1231: the cause is found and mended (above, runs/a4-build.rst); A0's and B0's ECOs of run
+  `a5` each routed in one session. The retry loop stays as a guard.
 - B0's routing moved the wires of 45 clock nets in release 1.0. B0 now holds them as special nets
-  during its routing sessions, and `frozen_tree` fails on a moved clock wire. On a copy of run
-  `a3v`'s routed database the hold and release keep every wire, but a route with the nets held
-  crashed in the router's access-point writer after reaching 0 violations (runs/a3-grid.rst), so
-  B0's routing would stop there; this must be mended before release 1.1 is built.
+  with the pin-access catalog cleared: on a copy of run `a3v` no clock wire changed and the router
+  did not crash, and B0's ECO of run `a5e` routed in one session. `frozen_tree` fails on a moved
+  clock wire.
+- Port skew at FF and the flow's parasitics: in the rehearsal on run `a5`, A0's sign-off failed
+  `clocks` on port skew at FF (52.6 ps, limit 50.9 ps; run `a4e` passed at 48.3 ps), and the own
+  check `clock_skew` read 83.2 ps. The flow balances the tree on its own extraction, on which the
+  channel stream's registers are the earliest port registers; on sign-off's extraction of the same
+  database they are the latest, and the clock arrives about 100 ps later (runs/a4-build.rst). The
+  ECO and the own clock checks are to time with sign-off's extraction; not done yet.
 - The uninterrupted `make signoff ECO=1 RECORD=1` of release 1.1 has not been run, so release 1.1
-  has no sign-off figures and the memory of the whole command is not yet measured (router peak
-  34.6 GB in run `a3v`).
-- The clock tree's spread at SS before the threshold swaps is 71.0 ps on run `a3`'s placement
-  (91.6 ps with the builder's defaults); the swaps are not yet left with only the last few ps.
+  has no sign-off figures. From the rehearsal, the stages take about 2 h to the flow's final
+  report, 45 min for A0's ECO, 25 to 35 min for each sign-off and 40 min for B0's ECO. The memory
+  of the whole command without swap is not yet measured: the router peaked at 35.7 GB, and A0's
+  sign-off beside B0's routing took 47.8 GB of memory and 13.1 GB of swap in the rehearsal (sampled
+  every 30 s), which is why
+  `make signoff` runs them one after the other.
 - Release check of 1.0: a clean checkout of 5e99bd2, with `build/` linked to an empty folder
   outside it, ran `make signoff ECO=1` without a break in 6 h 01 min and exited 0. A0 ended
   `SIGNOFF PASS` (29 passed, `record` among them, so every recorded figure repeated) and B0
@@ -189,7 +220,7 @@ by side 23.2, because the flow itself slowed from 14.4 to 20.0 minutes.
 | Command | What it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow by stage, each after the one before it; each stage saves its database under `build/flow` and is rebuilt only when the content of its inputs changes. The stages run on 8 threads (`NUM_CORES`), routing and the final stage on 12 (`ROUTE_CORES`); results repeat exactly only at the same counts. Before detailed routing, `make route` checks that the machine's memory, swap not counted, reaches `ROUTE_MEMORY_GB` (42 GB) and otherwise stops with a message saying what is needed (`scripts/route_memory.sh`, seen to stop on 31 GB of memory with 24 GB of swap by `make route-memory`). On the release 1.1 grid, detailed routing of run `a3v` took 1 h 02 min on 8 threads and peaked at 34.6 GB (runs/a3-grid.rst); release 1.0's took 1 h 16 min to 1 h 38 min on 12 threads with up to 71.2 GB of memory and swap (runs/a2-route.rst), and its whole `make signoff ECO=1` 80.2 GB, with A0's sign-off beside B0's routing, which now run one after the other |
-| `make eco` | an ECO on the routed database of the revision (`FLOW_VARIANT`), written as the revision with `e` appended (`flow/eco.tcl`). Threshold swaps come first, since a cell's R, L and SL flavours share one layout: clock buffers until the skew at SS is 70 ps or less, then the data cells of paths with under 5 ps of setup slack. Only a violation that the swaps leave, or a net in the router's last violation report, brings slew, setup and hold repair with new cells, legalisation of the touched cells only, rerouting of their nets and of the nets with a routing violation, and fill. The first session writes the database with those nets unrouted, and detailed routing runs in OpenROAD sessions of its own (`flow/eco_route.tcl`): a session that stops on a pin without access point (DRT-1231) names the pin's net, and the next one starts again from the unrouted database with that net's wires removed too, at most five sessions in all. The final report and the GDS follow |
+| `make eco` | an ECO on the routed database of the revision (`FLOW_VARIANT`), written as the revision with `e` appended (`flow/eco.tcl`). Threshold swaps come first, since a cell's R, L and SL flavours share one layout: clock buffers until the skew at SS is 70 ps or less (a slower swap may cost hold down to 15 ps below zero), then the data cells of paths with under 5 ps of setup slack. Only a violation that the swaps leave, hold slack under 5 ps, or a net in the router's last violation report, brings slew, setup and hold repair with new cells, legalisation of the touched cells only, rerouting of their nets and of the nets with a routing violation, and fill. The first session writes the database with those nets unrouted, and detailed routing runs in OpenROAD sessions of its own (`flow/eco_route.tcl`), which first remove the wires of every net that meets a pin away from the pin's access points (`flow/pin_contacts.tcl`); a session that still stops on a pin without access point (DRT-1231) names the pin's net, and the next one starts again from the unrouted database with that net's wires removed too, at most five sessions in all. The final report and the GDS follow |
 | `make bench`, `make mutants`, `make coverage` | the testbench, mutation and coverage runs through `signoff` |
 | `make model` | regenerates the scenario vectors from the reference model, replays them and checks the planned schedule |
 | `make lanes` | the cell count at LANES 3, 4 and 5 |
