@@ -238,3 +238,26 @@ it: let A0's ECO, and the own clock-skew check, time with sign-off's extraction 
 they judge, as ``signoff help closing`` describes for ECOs (``read_spef -corner`` of sign-off's
 ``parasitics/CORNER.spef``), and hold the port registers within 5% of the period at every corner
 there.
+
+B0's whole sign-off (run ``b0`` on ``a5e``, 31 min): ``SIGNOFF FAIL``, 26 passed, failed
+``routing``, ``drc``, ``clocks`` and ``record``. Setup +14.4 ps, hold +5.0 ps, IR drop 2.58%. The
+own check ``frozen_tree`` passed with 0 cells changed, 0 clock nets rewired and 0 clock nets
+rerouted: the held clock wires are A0's. But holding them as special nets let the router lay new
+signal wires at corners of them closer than the rules allow:
+
+.. code-block:: text
+
+   routing: rules/Corner_Spacing M2 3, M3 33, M4 1 (37 in all), each between a clock net and a
+            signal net, for example clknet_leaf_143_array_clk and net33832 at 82.536 159.237 um
+   drc:     M2.S.6 2 and M3.S.6 8 'Min. corner-to-corner spacing ... 20nm' in the windows drawn
+   clocks:  port_skew/func/FF/clk 0.052864 ns (at most 0.050863), as A0's
+   record:  cell area, moved cells (0.0197%), power, wire length: release 1.1's own figures
+
+The router checks corner spacing between routed wires, but not against a special net's shapes, so
+the hold way that keeps the wires breaks the corner rule beside them. Not yet mended: the signal
+nets of the 37 markers need routing again with the clock wires seen as ordinary wires, without the
+router moving those. Own checks: utilisation 51.55%, hold buffers 2.55%, SLVT 5.57%, idle power
+13.00% passed; ``clock_skew`` 83.8 ps failed, as A0's.
+
+Sign-off's parasitics alone (``signoff run signoff/qrd.toml -D rev=a5 --only parasitics``) took
+8 min 06 s on run ``a5``, so an ECO could time with them.

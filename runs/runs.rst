@@ -202,11 +202,11 @@ standard-cell area of the synthesised netlist with the SRAMs.
      - ``a4-build.rst``
    * - b0 (on a5e)
      - 8c06bbb
-     - B0's ECO of ``a5e``: 403 cells added, 47 resized, 26 moved (0.02%); 728 clock nets held, one routing session to 0 violations, no DRT-1231, no crash
+     - B0's ECO of ``a5e``: 403 cells added, 47 resized, 26 moved (0.02%); 728 clock nets held, one routing session to 0 violations, no DRT-1231, no crash; sign-off ``SIGNOFF FAIL`` on ``routing`` and ``drc`` (37 corner-spacing markers beside held clock wires), ``clocks`` (port skew at FF) and ``record``; ``frozen_tree`` passed, 0 clock nets rerouted
+     - 14.4 (sign-off, SS)
      -
-     -
-     -
+     - 5.0 (sign-off, FF)
      - 0
-     - 0
+     - 37 corner-spacing markers (sign-off's routing check)
      - 23,535
      - ``a4-build.rst``

@@ -164,15 +164,18 @@ Open (release 1.0's items, with what release 1.1 has done about each so far):
 - DRT-1231: the cause is found and mended (above, runs/a4-build.rst); A0's and B0's ECOs of run
   `a5` each routed in one session. The retry loop stays as a guard.
 - B0's routing moved the wires of 45 clock nets in release 1.0. B0 now holds them as special nets
-  with the pin-access catalog cleared: on a copy of run `a3v` no clock wire changed and the router
-  did not crash, and B0's ECO of run `a5e` routed in one session. `frozen_tree` fails on a moved
-  clock wire.
+  with the pin-access catalog cleared: B0's ECO of run `a5e` routed in one session without a crash,
+  and `frozen_tree` passed with 0 clock nets rerouted (it fails on a moved clock wire). But the
+  router does not check corner spacing against a special net's shapes, so B0's sign-off failed
+  `routing` (37 corner-spacing markers, each between a clock net and a new signal wire) and `drc`
+  (10 of M2.S.6 and M3.S.6). Not yet mended.
 - Port skew at FF and the flow's parasitics: in the rehearsal on run `a5`, A0's sign-off failed
   `clocks` on port skew at FF (52.6 ps, limit 50.9 ps; run `a4e` passed at 48.3 ps), and the own
   check `clock_skew` read 83.2 ps. The flow balances the tree on its own extraction, on which the
   channel stream's registers are the earliest port registers; on sign-off's extraction of the same
   database they are the latest, and the clock arrives about 100 ps later (runs/a4-build.rst). The
-  ECO and the own clock checks are to time with sign-off's extraction; not done yet.
+  ECO and the own clock checks are to time with sign-off's extraction (8 min for
+  `signoff run --only parasitics` on run `a5`); not done yet. B0 inherits the same port skew.
 - The uninterrupted `make signoff ECO=1 RECORD=1` of release 1.1 has not been run, so release 1.1
   has no sign-off figures. From the rehearsal, the stages take about 2 h to the flow's final
   report, 45 min for A0's ECO, 25 to 35 min for each sign-off and 40 min for B0's ECO. The memory
