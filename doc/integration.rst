@@ -24,7 +24,7 @@ constraints.
      - Limits
      - Constraints
    * - A0
-     - run ``a2`` with its ECO, ``build/flow/results/asap7/qrd/a2e``
+     - run ``a5`` with its ECO, ``build/flow/results/asap7/qrd/a5e``
      - hold uncertainty 5 ps, data transition 250 ps
      - ``constraints/qrd_func.sdc``, ``constraints/qrd_shift.sdc``
    * - B0
@@ -33,8 +33,8 @@ constraints.
      - ``constraints/qrd_b0_func.sdc``, ``constraints/qrd_b0_shift.sdc``
 
 B0 follows the foundry's B0 reliability guidance, and every other figure of B0 is A0's. Its ECO
-may resize cells and add buffers, and moves at most 3% of the instances: it added 626 cells,
-resized 137, swapped the threshold of 39 more on the routed wires, and moved 95 (0.07%). The clock tree, the
+may resize cells and add buffers, and moves at most 3% of the instances: in release 1.1 it added
+399 cells, resized 45 (two of them by threshold swaps on the routed wires), and moved 24 (0.02%). The clock tree, the
 macros, the pins and the outline are those of A0, and ``signoff/qrd_b0.toml`` holds the tree, the
 pins, their order and the outline to A0's database. A0 is signed off with ``signoff/qrd.toml``
 and B0 with ``signoff/qrd_b0.toml``, and the result of each run is recorded in ``runs/``.
@@ -282,7 +282,7 @@ run at 100 MHz. Capture cycles run with ``scan_en`` at 0 and are timed as the fu
 
    * - Chains
      - Clock
-     - Length in run ``a2``, and so in A0 and B0
+     - Length in run ``a5``, and so in A0 and B0
    * - 0 to 10
      - ``clk``
      - 1,494 or 1,495 flip-flops each
@@ -479,7 +479,7 @@ Rebuilding
 ----------
 
 The repository rebuilds both revisions from its own checkout and the installed tools.
-``make signoff ECO=1`` builds A0 (the flow of run ``a2`` to GDS and its ECO) and signs it off, while it
+``make signoff ECO=1`` builds A0 (the flow of run ``a5`` to GDS and its ECO) and signs it off, then
 builds B0 as an ECO of A0's routed database (repairs, rerouting of the touched nets, then threshold
 swaps on the routed wires) and signs it off at B0's limits. ``make views`` then
 writes the views of both. ``make b0`` rebuilds B0 alone from an existing A0 database, and
@@ -488,16 +488,18 @@ writes the views of both. ``make b0`` rebuilds B0 alone from an existing A0 data
 Open items
 ----------
 
-Both revisions are signed off. A0 (run ``a2e``) ended ``SIGNOFF PASS`` in the whole sign-off run of
-``signoff/qrd.toml`` (``runs/a2e-eco.rst``), B0 (run ``b0``) in that of ``signoff/qrd_b0.toml``
-(``runs/b0-eco.rst``), each with the project's own checks passing beside it, and each passed
-``signoff run --release``. Their figures are in ``runs/signoff.csv``. ``make views`` wrote every
-view of both (``make views-a0`` and ``make views-b0``), so the views of both are hand-off views.
+Both revisions of release 1.1 are signed off, from one uninterrupted ``make signoff ECO=1
+RECORD=1`` in a clean checkout (``runs/release-1.1.rst``). A0 (run ``a5e``) ended ``SIGNOFF PASS``
+in the whole sign-off run of ``signoff/qrd.toml``, B0 (run ``b0``) in that of
+``signoff/qrd_b0.toml``, each with the project's own checks passing beside it. Their figures are
+in ``runs/signoff.csv``. Each passed ``signoff run --release`` (A0 29 passed, B0 30 passed).
+``make views`` wrote every view of both (``make views-a0`` and ``make views-b0``), so the views of
+both are hand-off views.
 
 Items that the SoC should know:
 
-* B0's routing moved the wires of 45 clock nets beside its rerouted signal nets. Their cells and
-  connections are A0's, and B0's timing models and figures are taken on B0's own wires. Sign-off
-  read B0's mean clk arrival at SS 0.4 ps under A0's (427.6 against 428.1 ps); balance the parent
-  against the views of the revision that it instantiates.
+* B0's clock nets keep A0's wires: B0's routing held them as fixed wires, and the own check
+  ``frozen_tree`` found 0 of 728 clock nets with other wires. Sign-off read B0's mean clk arrival
+  at SS 0.4 ps over A0's (382.8 against 382.4 ps) with the same clock cells and wires; balance the
+  parent against the views of the revision that it instantiates.
 * The SRAM timing, the SRAM power and the SRAM share of the drop are estimates (see Power above).

@@ -232,7 +232,7 @@ nets, which the check reports and does not count as a change. The figures are re
    :alt: routed layout of run b0
 
 The routed layout of run ``b0``, drawn from its ``6_final.odb`` by ``scripts/layout_dump.tcl`` and
-``scripts/layout_image.py`` (colours as in the README's picture of run ``a2e``): the ECO's 626
+``scripts/layout_image.py`` (colours as in release 1.0's README picture of run ``a2e``): the ECO's 626
 cells and 95 moves do not change the picture at this scale.
 
 Trial on run a2 (b0t)

@@ -241,3 +241,43 @@ standard-cell area of the synthesised netlist with the SRAMs.
      - 23,535
      - ``a5-closure.rst``
 
+   * - a5e (7805b39)
+     - 8c06bbb
+     - run ``a5`` rebuilt from the clock tree (repeated exactly), A0's ECO with the mended port-skew guard: skew at SS 70.0 to 69.9 ps, port skew at FF 48.7 to 44.2 ps, 20 threshold swaps, 7 hold buffers, routed in its second session to 0 violations (the first stopped on a hand edit of the routing script), one hold swap on the routed wires; ``signoff run --only slack,clocks`` passed both; own ``clock_skew`` 73.1 ps
+     - 19.6 (sign-off, SS)
+     -
+     - 4.2 (sign-off, TT)
+     - 0
+     - 0
+     - 23,535
+     - ``a5-closure.rst``
+   * - a5 (release 1.1)
+     - 8c06bbb
+     - the flow of fe39cce in the uninterrupted ``make signoff ECO=1 RECORD=1`` from a clean checkout, no swap: repeated the earlier run ``a5`` exactly; route 0 violations after pass 4 (50 min 57 s, 35.7 GB)
+     -
+     -
+     -
+     - 0
+     - 0
+     - 23,535
+     - ``release-1.1.rst``
+   * - a5e (release 1.1)
+     - 8c06bbb
+     - A0 of release 1.1: ECO of ``a5`` (20 threshold swaps, 7 hold buffers, one routing session, no DRT-1231, one hold swap on the routed wires); whole sign-off ``SIGNOFF PASS`` (28 passed), own checks pass (``clock_skew`` 73.1 ps)
+     - 19.6 (sign-off, SS)
+     - 0
+     - 4.2 (sign-off, TT)
+     - 0
+     - 0
+     - 23,535
+     - ``release-1.1.rst``
+   * - b0 (release 1.1)
+     - 8c06bbb
+     - B0 of release 1.1: ECO of ``a5e`` (399 cells added, 45 resized, 24 moved, 0.018%), one routing session with the 728 clock nets' wires held (0 changed), no DRT-1231, 2 threshold swaps on the routed wires; whole sign-off ``SIGNOFF PASS`` (29 passed), own checks pass (``frozen_tree``, ``clock_skew`` 73.6 ps)
+     - 13.1 (sign-off, SS)
+     - 0
+     - 3.8 (sign-off, TT, 10 ps uncertainty)
+     - 0
+     - 0
+     - 23,535
+     - ``release-1.1.rst``
