@@ -69,6 +69,9 @@ module ahb_regs #(
   // crossings
   logic        ctrl_enable_q;
   logic [5:0]  status_sync;
+  logic [5:0]  status_prev;
+  logic [5:0]  status_held;
+  logic [5:0]  status_word;
   logic        engine_reset;
   logic [95:0] counts;
   logic        event_valid;
@@ -92,8 +95,19 @@ module ahb_regs #(
 
   assign engine_reset = status_sync[0];
 
+  // coherent status word
+  // Each bit has its own first stage, and one can resolve a cycle later than another, so a
+  // word is taken only when two successive samples agree.
+  assign status_word = (status_sync == status_prev) ? status_sync : status_held;
+
+  always_ff @(posedge hclk) begin
+    status_prev <= status_sync;
+    status_held <= status_word;
+  end
+
   // The settle times cover four destination and three source cycles after a source reset
   // at 983.04 MHz against 400 MHz. They must grow if either clock is slowed.
+  // The counters are kept through the register reset, so their crossing goes on delivering in it.
   cdc_handshake #(.WIDTH(96), .SETTLE_CYCLES(15)) u_counters (
     .src_clk   (clk),
     .src_rst   (rst),
@@ -102,7 +116,7 @@ module ahb_regs #(
     .src_ready (),
     .src_busy  (),
     .dst_clk   (hclk),
-    .dst_rst   (hrst),
+    .dst_rst   (1'b0),
     .dst_clear (engine_reset),
     .dst_valid (),
     .dst_data  (counts)
@@ -214,7 +228,7 @@ module ahb_regs #(
     case (read_addr)
       REG_ID:           read_value = ID_VALUE;
       REG_CTRL:         read_value = {31'd0, ctrl_enable_d};
-      REG_STATUS:       read_value = {25'd0, command_busy, status_sync};
+      REG_STATUS:       read_value = {25'd0, command_busy, status_word};
       REG_IRQ_STATUS:   read_value = {29'd0, irq_status_d};
       REG_IRQ_ENABLE:   read_value = {29'd0, irq_enable_d};
       REG_RESULT_COUNT: read_value = counts[31:0];

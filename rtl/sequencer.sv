@@ -1179,6 +1179,7 @@ module sequencer
   logic        builder_busy;
   logic        error_send;
   logic        swap_send;
+  logic        streams_level;
   logic [7:0]  start_floor;
   logic [7:0]  start_chain;
   logic [7:0]  start_slot;
@@ -1202,7 +1203,13 @@ module sequencer
   assign job_started = desc_valid && desc_status == STATUS_OK && desc_mode != MODE_SWAP && start_ok && dynamic_status == STATUS_OK;
   assign desc_ready = error_send || swap_send || job_started;
 
-  assign start_floor = (slot_before(op_slot, lane_slot) ? lane_slot : op_slot) + 8'd1;
+  // A stream that moves on in the cycle of a start enters a slot whose step mask was formed
+  // without the new job, so the job starts after the slots that both streams hold next cycle.
+  // A stream only moves on while it is not ahead of the other, so the later slot grows only
+  // when the two stand level.
+  assign streams_level = op_slot == lane_slot;
+  assign start_floor = (slot_before(op_slot, lane_slot) ? lane_slot : op_slot)
+                     + ((streams_level && (op_advance || lane_advance)) ? 8'd2 : 8'd1);
   assign start_chain = last_start + last_delta;
   assign start_slot = (!no_jobs && slot_before(start_floor, start_chain)) ? start_chain : start_floor;
 
@@ -1522,7 +1529,7 @@ module sequencer
       gate_rate <= 1'b0;
       gate_prefix <= 1'b0;
     end else begin
-      array_busy <= busy;
+      array_busy <= busy || desc_valid;
       gate_array <= desc_valid || !no_jobs;
       gate_boundary <= desc_valid || !no_jobs;
       gate_stacker <= desc_valid || !no_jobs;
