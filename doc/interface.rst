@@ -225,7 +225,8 @@ group would, bit for bit. Its noise scale is the one stored with the prefix, and
 field is not used.
 
 The descriptor queue holds two entries. ``s_desc_tready`` is high when CTRL.ENABLE (as seen in
-the clk domain) is 1, the engine is out of reset and the queue is not full. Every accepted
+the clk domain) is 1, the engine is out of reset and the queue is not full. A swap that waits
+keeps its queue entry. Every accepted
 descriptor gets a sequence number, which counts accepted descriptors from 0 after the engine
 reset, modulo 2^16.
 
@@ -306,10 +307,12 @@ Every result is two beats. Beat 0 has ``m_res_tlast`` 0 and beat 1 has it set.
      - prefix bank field of the descriptor (every mode)
    * - 1
      - [53:48]
-     - candidate user index of an extension result, else 0
+     - candidate user index of an extension result, else 0 (also for an extension that
+       failed a check)
    * - 1
      - [54]
-     - candidate number (0 or 1) of an extension result, else 0
+     - candidate number (0 or 1) of an extension result, else 0 (also for an extension that
+       failed a check)
    * - 1
      - [127:55]
      - 0
@@ -418,7 +421,7 @@ Every register is 32 bits wide and takes 32-bit accesses only.
      - COMMAND
      - WO
      - reads 0
-     - [0] INVALIDATE_PREFIXES
+     - [0] INVALIDATE_PREFIXES. A write with bit 0 clear has no effect.
    * - 0x018
      - RESULT_COUNT
      - RO
@@ -468,15 +471,16 @@ the register reset.
      - the load side holds a discarded load
    * - 5
      - ENABLE_SEEN
-     - CTRL.ENABLE as seen in the clk domain
+     - CTRL.ENABLE as seen in the clk domain, also while the engine reset is active
    * - 6
      - COMMAND_BUSY
      - a command is on its way to the clk domain
 
-``irq`` is the OR of IRQ_STATUS and IRQ_ENABLE, registered, so it follows either register one
+The bits of one STATUS read come from one clk cycle of the engine. ``irq`` is the OR of the
+IRQ_STATUS bits whose IRQ_ENABLE bit is set, registered, so it follows either register one
 hclk cycle later. A write to COMMAND is ignored while COMMAND_BUSY or ENGINE_RESET is 1.
-COMMAND_BUSY is 1 from the cycle after the COMMAND write until the clk domain has taken the
-command.
+COMMAND_BUSY is 1 from the transfer right after an accepted COMMAND write until the clk
+domain has taken the command.
 
 Crossing delays
 ~~~~~~~~~~~~~~~
@@ -498,7 +502,7 @@ new value. Software and the testbench must allow for these delays.
    * - counters to their registers
      - at most 32 hclk cycles
    * - event to IRQ_STATUS
-     - at most 8 hclk cycles
+     - at most 16 hclk cycles
    * - INVALIDATE write to the prefix banks
      - before COMMAND_BUSY returns to 0
 
@@ -519,8 +523,9 @@ and in the second both are 1.
 
 The address phase register has no reset and takes the bus in every cycle in which
 ``s_ahb_hready`` is 1. ``s_ahb_hreadyout`` is 1 while ``hresetn`` is low and no transfer is
-pending. A transfer in the first hclk cycle after ``hresetn`` rises is held in its data phase
-with ``s_ahb_hreadyout`` low until the internal reset ends, and is then performed. A master
+pending. A transfer whose address phase is sampled by the first or second hclk edge after
+``hresetn`` rises is held with ``s_ahb_hreadyout`` low until the internal reset ends, at most
+three cycles, and is then performed. A master
 must not start a transfer while ``hresetn`` is low, because such a transfer is held for at
 most three cycles and is dropped if the reset lasts longer.
 
@@ -555,7 +560,8 @@ Requests that meet
      - order free within the crossing delay. A descriptor taken before ``s_desc_tready``
        falls runs and returns its result.
    * - a beat or descriptor offered in the 2 to 3 clk cycles after ``rst_n`` falls
-     - it may be taken, and is then lost with the rest of the engine state
+     - it may be taken, and is then lost with the rest of the engine state, and an event that
+       it raises may be lost
 
 Reset of one domain
 -------------------
@@ -567,7 +573,9 @@ return to 0. While the internal reset is active ``s_ch_tready``, ``s_desc_tready
 ``m_res_tvalid`` are 0. The register side keeps CTRL, IRQ_ENABLE and IRQ_STATUS, reads
 STATUS.ENGINE_RESET as 1 and drops commands. After the reset the engine takes a beat or a
 descriptor that has been offered since the first clk cycle, as soon as its ``tready`` rises,
-and ``s_desc_tready`` returns without a new write to CTRL.
+and ``s_desc_tready`` returns without a new write to CTRL. ``s_ch_tready``, and
+``s_desc_tready`` while ENABLE is seen and the queue is not full, rise one clk cycle after the
+internal reset ends.
 
 ``hresetn`` alone returns the registers to their reset values, so CTRL.ENABLE and
 IRQ_ENABLE are 0, IRQ_STATUS is 0 and ``irq`` is low. The clk domain sees ENABLE 0 within the
@@ -576,7 +584,8 @@ and queued descriptors run on and return their results. Counters, sequence numbe
 loaded sides and the prefixes are kept.
 
 A reset of one domain raises no IRQ_STATUS bit. An event that occurs while the register
-reset is active may be lost or may be reported after the reset ends.
+reset is active may be lost or may be reported after the reset ends. An event less than 16
+hclk cycles before ``rst_n`` falls may be lost.
 
 Testbench
 ---------

@@ -638,26 +638,34 @@ lanes.
      - 261
      - 261
      - 286
-   * - extension, 1-user prefix, two candidates
-     - 120.0
-     - 120.5
-     -
-   * - extension, 3-user prefix, two candidates
-     - 138.8
-     - 140.5
-     -
-   * - extension, 5-user prefix, two candidates
-     - 184.0
-     - 183.2
-     -
-   * - extension, prefixes of 1 to 5 users in turn
-     - 144.5
-     - 142.4
-     -
 
 A 7-user pair reads 252 rotation words and 4 result words, so the port alone sets 256 cycles a
-job. For short prefixes the 7-cycle column spacing sets the pace. Without it two operations of
-one column would come one cycle apart at the identity rows, whatever the prefix length.
+job. The model spaces shorter pairs by the port and the 7-cycle column spacing alone, but the
+sequencer starts each extension job 33 slots after the one before, and a slot with a boundary
+operation on the new column takes about 7 cycles. That start spacing sets the pace of short
+prefixes at any prefix length. The figures below are the bench's cycles a job over 24
+back-to-back pairs behind four stores, one prefix a bank, with ``m_res_tready`` always 1
+(``runs/short-prefix-pairs.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Extension, two candidates
+     - Four lanes
+     - Three lanes
+   * - 1-user prefix
+     - 230.3
+     - 230.3
+   * - 3-user prefix
+     - 230.3
+     - 239.2
+   * - 5-user prefix
+     - 230.3
+     - 355.2
+   * - prefixes of 1 to 4 users, one a bank, in turn
+     - 225.6
+     - 239.5
 
 At three lanes a pair reads one candidate's cell a cycle and a 7-user pair takes 504 cycles.
 The slot placement above then brings two updates of one cell of a 6-user group 5 cycles apart,
