@@ -368,8 +368,11 @@ the load side is full. It then exchanges the sides, marks the compute side valid
 or not valid (discarded load), marks every prefix not valid and empties the load side.
 
 A store of K users (K at most 7) marks its bank not valid when it starts and valid, with its
-K users and sigma, when its last word is written. The COMMAND register's INVALIDATE marks
-every bank not valid in the clk cycle in which the command arrives.
+K users and sigma, when its last word is written. Its last four words are written in cycles in
+which no other store writes a rotation word, so the design sets no fixed bound on the time from
+the delivery of a store's result to its bank becoming valid. The bench's stress runs measured at
+most 14 clk cycles at four lanes (``runs/store-completion.rst``). The COMMAND register's
+INVALIDATE marks every bank not valid in the clk cycle in which the command arrives.
 
 Mode changes
 ------------
