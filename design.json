@@ -70,8 +70,8 @@
       "+test=stalls +scenario=workload +seed=3",
       "+test=longstall",
       "+test=rst_clk",
-      "+test=rst_hclk",
-      "+test=ahb",
+      "+test=rst_hclk +then=counters",
+      "+test=ahb +then=busy",
       "+test=idle"
     ]
   },

@@ -618,6 +618,17 @@ delivers no result for 20,000 clk cycles while results are due, or that runs pas
    * - ``idle``
      - the idle scenario, a 5,000-cycle quiet window between ``FIGURE idle_start_ns`` and
        ``FIGURE idle_end_ns``, then a load and an evaluation on the idle block
+   * - ``busy``
+     - STATUS read back to back through stores each followed at once by an extension on their
+       bank, swaps during a load and behind a store, error results and the first descriptor
+       after idle. BUSY must be 1 from the crossing delay after the first descriptor is taken
+       until the last result is delivered, may rise only once in a batch, and must be 0 once the
+       crossing delay after that delivery has passed. It runs after ``ahb`` with ``+then=busy``.
+   * - ``counters``
+     - ``hresetn`` alone for 40 to 120 hclk cycles while two results held by ``m_res_tready``
+       are delivered, then RESULT_COUNT read in the held transfer of the first hclk cycle after
+       ``hresetn`` rises and in the four transfers behind it. It runs after ``rst_hclk`` with
+       ``+then=counters``.
 
 The write-one-to-clear check first finds, from ``irq``, the hclk cycle in which an
 ERROR_RESULT event lands. Both clocks have fixed periods in simulation and their phase

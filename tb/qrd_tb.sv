@@ -1416,8 +1416,299 @@ module qrd_tb;
     check_end_state("after idle");
   endtask
 
+  // register-side view of the engine
+
+  localparam longint HCLK_PS = 2500;
+  localparam int STATUS_DELAY_HCLK = 4;
+
+  // $realtime is taken into a real first, because Verilator rounds it to whole ns inside an expression.
+  function automatic longint exact_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0 + 0.5);
+  endfunction
+
+  // back-to-back STATUS reads while status_polling is set, each kept with the edge that sampled it
+  bit status_polling = 1'b0;
+  longint poll_edge_ps [$];
+  logic [31:0] poll_value [$];
+
+  task automatic poll_status();
+    longint edge_ps;
+    bit pending;
+    pending = 1'b0;
+    edge_ps = 0;
+    @(negedge hclk);
+    ahb_in_data_phase = 1'b1;
+    while (status_polling || pending) begin
+      if (pending) begin
+        if (!s_ahb_hreadyout || s_ahb_hresp)
+          fail("wait state or error in a STATUS poll");
+        poll_edge_ps.push_back(edge_ps);
+        poll_value.push_back(s_ahb_hrdata);
+      end
+      pending = status_polling;
+      s_ahb_hsel = status_polling;
+      s_ahb_htrans = status_polling ? HTRANS_NONSEQ : HTRANS_IDLE;
+      s_ahb_haddr = REG_STATUS;
+      s_ahb_hwrite = 1'b0;
+      s_ahb_hsize = HSIZE_WORD;
+      @(posedge hclk);
+      edge_ps = exact_ps();
+      @(negedge hclk);
+    end
+    ahb_in_data_phase = 1'b0;
+  endtask
+
+  // handshake edges of a batch
+  longint first_accept_ps = -1;
+  longint last_delivery_ps = -1;
+
+  always @(posedge clk) begin
+    if (s_desc_tvalid && s_desc_tready && first_accept_ps < 0)
+      first_accept_ps = exact_ps();
+    if (m_res_tvalid && m_res_tready && m_res_tlast)
+      last_delivery_ps = exact_ps();
+  end
+
+  task automatic status_defaults();
+    valid_gap_pct = 0;
+    ready_stall_pct = 0;
+    stall_bursts = 1'b0;
+    hold_results = 1'b0;
+    pass_beats = 0;
+    hold_index = '{-1, -1};
+    channel_pause = 1'b0;
+  endtask
+
+  task automatic find_sigma(output int sigma);
+    sigma = 0;
+    for (int k = descriptor_total - 1; k >= 0; k--)
+      if (scenario_descriptors[k][1:0] == 2'(MODE_EVALUATE) && scenario_descriptors[k][15:8] != 0)
+        sigma = int'(scenario_descriptors[k][15:8]);
+    if (sigma == 0)
+      fail({"no evaluation with a noise scale in scenario ", scenario_name});
+  endtask
+
+  // The batch is offered to an idle engine after gap clk cycles. BUSY must read 1 from the
+  // crossing delay after the first descriptor is taken until the last result is delivered, and
+  // 0 once the crossing delay after that delivery has passed. A batch shorter than the crossing
+  // delay is judged by the order of its reads alone, in which BUSY may rise only once.
+  task automatic busy_batch_start(input int gap);
+    clk_cycles(gap);
+    first_accept_ps = -1;
+    poll_edge_ps.delete();
+    poll_value.delete();
+  endtask
+
+  task automatic busy_batch_end(input string what);
+    longint rise_ps;
+    longint fall_ps;
+    int rises;
+    int after;
+    wait_results(what);
+    hclk_cycles(2 * STATUS_DELAY_HCLK + 4);
+    // a read is sampled one hclk cycle after its address phase starts
+    rise_ps = first_accept_ps + (STATUS_DELAY_HCLK + 1) * HCLK_PS;
+    fall_ps = last_delivery_ps + (STATUS_DELAY_HCLK + 1) * HCLK_PS;
+    rises = 0;
+    after = 0;
+    foreach (poll_value[k]) begin
+      if (poll_value[k][BUSY] && (k == 0 || !poll_value[k - 1][BUSY]))
+        rises++;
+      if (rises > 1)
+        fail($sformatf("%s: STATUS reads %h and then BUSY 1 again, %0d ps after the first descriptor was taken",
+                       what, poll_value[k - 1], poll_edge_ps[k - 1] - first_accept_ps));
+      if (poll_edge_ps[k] >= rise_ps && poll_edge_ps[k] <= last_delivery_ps && !poll_value[k][BUSY])
+        fail($sformatf("%s: STATUS reads %h %0d ps after the first descriptor was taken and %0d ps before the last result was delivered",
+                       what, poll_value[k], poll_edge_ps[k] - first_accept_ps,
+                       last_delivery_ps - poll_edge_ps[k]));
+      if (poll_edge_ps[k] >= fall_ps) begin
+        after++;
+        if (poll_value[k][BUSY])
+          fail($sformatf("%s: STATUS reads %h %0d ps after the last result was delivered", what,
+                         poll_value[k], poll_edge_ps[k] - last_delivery_ps));
+      end
+    end
+    if (after == 0)
+      fail($sformatf("%s: no STATUS read after the batch", what));
+  endtask
+
+  task automatic test_busy();
+    int sigma;
+    int seq;
+    int loads;
+    int gap;
+    status_defaults();
+    reset_both();
+    enable_engine();
+    load_scenario(scenario_name);
+    find_sigma(sigma);
+    start_streams();
+    loads = 0;
+    status_polling = 1'b1;
+    fork
+      poll_status();
+      begin
+        for (int round = 0; round < 3; round++) begin
+          gap = 3 + 7 * round;
+
+          // swap offered during a load
+          busy_batch_start(gap);
+          queue_load(BEATS_PER_LOAD);
+          loads++;
+          queue_descriptor(make_descriptor(MODE_SWAP, 0, 0, 0, '0),
+                           header(descriptors_pushed, MODE_SWAP, 0, STATUS_OK, 0, 0, 0), '1);
+          busy_batch_end("swap during a load");
+
+          // first descriptor after idle
+          busy_batch_start(gap + 1);
+          queue_descriptor(make_descriptor(MODE_EVALUATE, 0, 1, sigma, 48'(round + 3)),
+                           header(descriptors_pushed, MODE_EVALUATE, 1, STATUS_OK, 0, 0, 0),
+                           open_mask(1));
+          busy_batch_end("evaluation after idle");
+          busy_batch_start(gap + 2);
+          queue_descriptor(make_descriptor(MODE_EVALUATE, 0, 0, sigma, '0),
+                           header(descriptors_pushed, MODE_EVALUATE, 0, STATUS_BAD_COUNT, 0, 0, 0),
+                           '1);
+          busy_batch_end("error result after idle");
+
+          // store of 7 users, then an extension pair on its bank
+          for (int bank = 0; bank < 4; bank++) begin
+            busy_batch_start(gap + 3 + bank);
+            seq = descriptors_pushed;
+            queue_descriptor(make_descriptor(MODE_STORE, bank, 7, sigma,
+                                             {6'd0, 6'(bank + 31), 6'(bank + 25), 6'(bank + 19),
+                                              6'(bank + 13), 6'(bank + 7), 6'(bank + 1), 6'(round + 56)}),
+                             header(seq, MODE_STORE, 7, STATUS_OK, bank, 0, 0), open_mask(7));
+            queue_descriptor(make_descriptor(MODE_EXTEND, bank, 2, 0,
+                                             {36'b0, 6'(bank + 50), 6'(bank + 40)}),
+                             header(seq + 1, MODE_EXTEND, 8, STATUS_OK, bank, bank + 40, 0),
+                             open_mask(8));
+            expect_value.push_back(header(seq + 1, MODE_EXTEND, 8, STATUS_OK, bank, bank + 50, 1));
+            expect_mask.push_back(open_mask(8));
+            busy_batch_end($sformatf("store and extension on bank %0d", bank));
+          end
+
+          // mode change after an evaluation
+          busy_batch_start(gap + 7);
+          queue_descriptor(make_descriptor(MODE_EVALUATE, 0, 2, sigma, {36'b0, 6'd12, 6'd11}),
+                           header(descriptors_pushed, MODE_EVALUATE, 2, STATUS_OK, 0, 0, 0),
+                           open_mask(2));
+          queue_descriptor(make_descriptor(MODE_STORE, round, 3, sigma,
+                                           {30'b0, 6'd23, 6'd22, 6'd21}),
+                           header(descriptors_pushed, MODE_STORE, 3, STATUS_OK, round, 0, 0),
+                           open_mask(3));
+          busy_batch_end("store after an evaluation");
+
+          // error result and swap behind a store
+          busy_batch_start(gap + 8);
+          queue_descriptor(make_descriptor(MODE_STORE, 3, 4, sigma,
+                                           {24'b0, 6'd45, 6'd44, 6'd43, 6'(round + 56)}),
+                           header(descriptors_pushed, MODE_STORE, 4, STATUS_OK, 3, 0, 0),
+                           open_mask(4));
+          queue_descriptor(make_descriptor(MODE_EVALUATE, 0, 9, sigma, '0),
+                           header(descriptors_pushed, MODE_EVALUATE, 9, STATUS_BAD_COUNT, 0, 0, 0),
+                           '1);
+          busy_batch_end("error result after a store");
+          queue_load(BEATS_PER_LOAD);
+          loads++;
+          wait_until_loads(loads);
+          busy_batch_start(gap + 9);
+          queue_descriptor(make_descriptor(MODE_STORE, 2, 5, sigma,
+                                           {18'b0, 6'd49, 6'd48, 6'd47, 6'd46, 6'(round + 56)}),
+                           header(descriptors_pushed, MODE_STORE, 5, STATUS_OK, 2, 0, 0),
+                           open_mask(5));
+          queue_descriptor(make_descriptor(MODE_SWAP, 0, 0, 0, '0),
+                           header(descriptors_pushed, MODE_SWAP, 0, STATUS_OK, 0, 0, 0), '1);
+          busy_batch_end("swap after a store");
+        end
+        status_polling = 1'b0;
+      end
+    join
+    check_end_state("busy");
+  endtask
+
+  // Two results wait behind m_res_tready when hresetn falls, and are delivered 2 hclk cycles
+  // later. RESULT_COUNT must show them in the first read after the register reset.
+  task automatic test_counters();
+    int lengths [4] = '{40, 63, 88, 120};
+    int sigma;
+    int expected;
+    int guard;
+    status_defaults();
+    reset_both();
+    enable_engine();
+    load_scenario(scenario_name);
+    find_sigma(sigma);
+    start_streams();
+    queue_load(BEATS_PER_LOAD);
+    queue_descriptor(make_descriptor(MODE_SWAP, 0, 0, 0, '0),
+                     header(descriptors_pushed, MODE_SWAP, 0, STATUS_OK, 0, 0, 0), '1);
+    wait_results("swap");
+    hclk_cycles(40);
+    ahb_expect(REG_RESULT_COUNT, 1, '1, "RESULT_COUNT after the swap");
+
+    foreach (lengths[k]) begin
+      hold_results = 1'b1;
+      pass_beats = 0;
+      for (int j = 0; j < 2; j++)
+        queue_descriptor(make_descriptor(MODE_EVALUATE, 0, 1, sigma, 48'(5 + 2 * k + j)),
+                         header(descriptors_pushed, MODE_EVALUATE, 1, STATUS_OK, 0, 0, 0),
+                         open_mask(1));
+      guard = 0;
+      while (descriptors_accepted < descriptors_pushed || !m_res_tvalid) begin
+        @(negedge clk);
+        guard++;
+        if (guard > 5000)
+          fail("evaluations not taken before hresetn");
+      end
+      clk_cycles(2000);
+      expected = received_count + 2;
+
+      @(posedge hclk);
+      #0.4 hresetn = 1'b0;
+      hclk_cycles(2);
+      hold_results = 1'b0;
+      hclk_cycles(lengths[k] - 3);
+      ahb_access(1'b0, REG_RESULT_COUNT, '0, HSIZE_WORD, HTRANS_NONSEQ, 1'b1, 1'b1);
+      if (received_count != expected)
+        fail($sformatf("%0d results delivered during hresetn, expected 2", received_count + 2 - expected));
+      if (ahb_response || ahb_rdata !== expected)
+        fail($sformatf("RESULT_COUNT reads %0d (response %b) in the first cycle after a %0d-cycle hresetn, expected %0d",
+                       ahb_rdata, ahb_response, lengths[k], expected));
+      for (int j = 0; j < 4; j++) begin
+        burst_write[j] = 1'b0;
+        burst_address[j] = REG_RESULT_COUNT;
+        burst_data[j] = '0;
+      end
+      ahb_burst(4);
+      for (int j = 0; j < 4; j++)
+        if (burst_read[j] !== expected)
+          fail($sformatf("RESULT_COUNT reads %0d in read %0d after a %0d-cycle hresetn, expected %0d",
+                         burst_read[j], j + 2, lengths[k], expected));
+      $display("counters: RESULT_COUNT reads %0d in the first 5 reads after a %0d-cycle hresetn",
+               expected, lengths[k]);
+      irq_expect = '0;
+      enable_expect = 1'b0;
+      enable_engine();
+    end
+    check_end_state("counters");
+  endtask
+
+  task automatic run_status_test(input string name);
+    test_name = name;
+    scenario_name = "smoke";
+    case (name)
+      "busy": test_busy();
+      "counters": test_counters();
+      default: fail({"unknown test ", name});
+    endcase
+  endtask
+
   initial begin : main
     int unsigned seed;
+    string then_name;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "smoke";
     scenario_name = test_name;
@@ -1445,8 +1736,13 @@ module qrd_tb;
       "rst_hclk": test_rst_hclk();
       "ahb": test_ahb();
       "idle": test_idle();
+      "busy", "counters": run_status_test(test_name);
       default: fail({"unknown test ", test_name});
     endcase
+
+    // a second test in the same run, which keeps the bench within its run count
+    if ($value$plusargs("then=%s", then_name))
+      run_status_test(then_name);
     pass();
   end
 
