@@ -283,6 +283,57 @@ rangecheck:
 	echo "$$failed of $$run bench runs failed with the cell-file row check"
 	[ $$failed -eq 0 ]
 
+# the bench with the STATUS checker bound into ahb_regs: the coherence run on the crossing as written and
+# under the skew model from several seeds, the register runs under the skew model, and the check seen to
+# fail on a STATUS word taken from the synchroniser without two agreeing samples. The runs are short, so
+# the C++ is compiled without optimisation, which builds in a quarter of the time.
+STATUS_SKEW = build/status-skew
+STATUS_SKEW_SEEDS = 1 2 3 4 5 6 7 8
+
+.PHONY: status-skew
+status-skew:
+	rm -rf $(STATUS_SKEW)
+	mkdir -p $(STATUS_SKEW)/unagreed
+	VERILATOR="verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 3 \
+	  -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0"
+
+	python3 scripts/sim_models.py --out $(STATUS_SKEW)/models.v $(KIT_MODELS)/fakeram_256x64.v \
+	  $(KIT_MODELS)/fakeram7_256x34.v $(KIT_MODELS)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  $(KIT_MODELS)/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+	files=$$(python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+	$$VERILATOR --Mdir $(STATUS_SKEW)/bench --top-module qrd_tb -o bench $(STATUS_SKEW)/models.v $$files \
+	  tb/status_skew.sv > $(STATUS_SKEW)/bench.log 2>&1
+	sed -f tests/cases/checks/status_unagreed.sed rtl/ahb_regs.sv > $(STATUS_SKEW)/unagreed/ahb_regs.sv
+	files=$$(echo $$files | sed "s#rtl/ahb_regs.sv#$(STATUS_SKEW)/unagreed/ahb_regs.sv#")
+	$$VERILATOR --Mdir $(STATUS_SKEW)/unagreed --top-module qrd_tb -o bench $(STATUS_SKEW)/models.v $$files \
+	  tb/status_skew.sv > $(STATUS_SKEW)/unagreed.log 2>&1
+
+	runs=("+test=coherence" "+test=ahb +then=busy +status_skew" "+test=rst_hclk +then=counters +status_skew")
+	for seed in $(STATUS_SKEW_SEEDS); do
+	  runs+=("+test=coherence +status_skew +seed=$$seed")
+	done
+	failed=0
+	for plusargs in "$${runs[@]}"; do
+	  log=$(STATUS_SKEW)/$$(echo $$plusargs | tr -d + | tr ' =' '_-').log
+	  if timeout 120 $(STATUS_SKEW)/bench/bench $$plusargs > $$log 2>&1 && grep -q "^BENCH PASS" $$log; then
+	    echo "pass $$plusargs"
+	  else
+	    echo "FAIL $$plusargs ($$log)"
+	    grep -m1 "BENCH FAIL" $$log || true
+	    failed=$$((failed + 1))
+	  fi
+	  grep "^coherence: from" $$log || true
+	done
+	echo "$$failed of $${#runs[@]} runs failed with the STATUS checker"
+
+	if timeout 120 $(STATUS_SKEW)/unagreed/bench +test=coherence +status_skew > $(STATUS_SKEW)/unagreed_run.log 2>&1 \
+	    && grep -q "^BENCH PASS" $(STATUS_SKEW)/unagreed_run.log; then
+	  echo "the STATUS check passed a word taken from the synchroniser without two agreeing samples"
+	  exit 1
+	fi
+	grep -m1 "BENCH FAIL STATUS reads .*, a state the engine never had" $(STATUS_SKEW)/unagreed_run.log
+	[ $$failed -eq 0 ]
+
 docs:
 	for file in doc/*.rst runs/*.rst; do
 	  python3 -m docutils --halt=warning $$file > /dev/null
@@ -301,7 +352,7 @@ ci:
 	rm -rf build/ci
 	mkdir -p build/ci
 	declare -A jobs
-	background=(ci-signoff xcheck rangecheck route-memory)
+	background=(ci-signoff xcheck rangecheck route-memory status-skew)
 	for step in "$${background[@]}"; do
 	  $(CI_MAKE) $$step > build/ci/$$step.log 2>&1 &
 	  jobs[$$step]=$$!

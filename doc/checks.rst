@@ -150,6 +150,24 @@ Each run must end with ``BENCH PASS`` and without the checker's message. The che
 simulation only. The descriptor queue's limit of 8 users and the extension steps' limit of 7
 columns keep every address in range, so loosening either would show here first.
 
+STATUS crossing check
+---------------------
+
+The six STATUS bits cross to hclk through one two-stage synchroniser, and one bit can be taken a
+cycle later than another. ``tb/status_skew.sv`` is bound into ``ahb_regs``. It compares every STATUS
+read with the words that the status register held, and times each engine change to the reads that
+show it and to the last read that does not. With ``+status_skew`` it also replaces the first
+synchroniser stage by the model of unequal arrival and late resolution that the ``coherence`` run
+of ``doc/interface.rst`` describes. ``make status-skew`` builds the testbench with it and runs
+``coherence`` without the model and from eight seeds with it, and the ``ahb`` and ``rst_hclk`` runs
+with the model.
+
+The model lets a bit resolve late only on a change that arrives in a window before the edge. The
+shortest engine state, a discarded load that a swap takes at once, lasts 2 clk cycles (2,034.5 ps),
+465.5 ps less than an hclk cycle. A window wider than that difference could take the same mixed word
+at both ends of such a state, two agreeing samples of a word that the engine never held, so the
+model's window is kept below it. A flop's real window is a few picoseconds.
+
 Utilisation
 -----------
 
@@ -257,6 +275,10 @@ Each check must reject an input kept in ``tests/cases/checks/``. The Tcl scripts
      - ``cell_file_overrun.sv`` drives every legal cell on both ports, then one write or read at
        column 3, row 3
      - that access
+   * - ``status-skew``
+     - ``status_unagreed.sed`` reads STATUS straight from the synchroniser in a copy of
+       ``rtl/ahb_regs.sv``
+     - a STATUS read of LOAD_FULL and LOAD_BAD that differ
 
 Mutants
 -------

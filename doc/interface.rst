@@ -485,6 +485,11 @@ The register side sees the engine through synchronisers, and reads lag the engin
 bounded time. A read whose address phase comes the stated time after a change returns the
 new value. Software and the testbench must allow for these delays.
 
+STATUS takes a new word only when two successive synchronised samples agree, so a read never
+shows a combination of bits that the engine did not hold. An engine state that lasts less than
+three hclk cycles may not be shown, and while the state keeps changing STATUS holds the last
+word taken. Its delay counts from the last change.
+
 .. list-table::
    :header-rows: 1
    :widths: 50 50
@@ -629,6 +634,16 @@ delivers no result for 20,000 clk cycles while results are due, or that runs pas
        are delivered, then RESULT_COUNT read in the held transfer of the first hclk cycle after
        ``hresetn`` rises and in the four transfers behind it. It runs after ``rst_hclk`` with
        ``+then=counters``.
+   * - ``coherence``
+     - STATUS read back to back through 24 discarded loads, each with its swap, some of them
+       offered during the load. No read may show LOAD_FULL without LOAD_BAD, every read must
+       show a word that the status register held in the 40 us before it, and a read whose address
+       phase starts the crossing delay after the engine's last change must show that change. The
+       run needs ``tb/status_skew.sv`` bound into ``ahb_regs`` and is run by ``make status-skew``.
+       With ``+status_skew`` the first synchroniser stage is replaced by a model in which each bit
+       arrives after its own delay of 0 to 1000 ps, drawn from the seed, and a bit whose change
+       arrives in the last 250 ps before an hclk edge keeps its old value for one more cycle at
+       random.
 
 The write-one-to-clear check first finds, from ``irq``, the hclk cycle in which an
 ERROR_RESULT event lands. Both clocks have fixed periods in simulation and their phase

@@ -1,5 +1,26 @@
 `timescale 1ns/1ps
 
+// shared by the bench and the STATUS checker of tb/status_skew.sv, which fills in the results
+// where a build binds it in
+package qrd_tb_pkg;
+  bit attached = 1'b0;
+  int reads = 0;
+  int late_bits = 0;
+  int skewed_samples = 0;
+  int incoherent = 0;
+  string first_incoherent = "";
+  int changes_timed = 0;
+  longint largest_delay_ps = 0;
+  longint largest_stale_ps = 0;
+
+  // $realtime is taken into a real first, because Verilator rounds it to whole ns inside an expression.
+  function automatic longint exact_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0 + 0.5);
+  endfunction
+endpackage
+
 module qrd_tb;
 
   localparam int MAX_BEATS = 16384;
@@ -1421,13 +1442,6 @@ module qrd_tb;
   localparam longint HCLK_PS = 2500;
   localparam int STATUS_DELAY_HCLK = 4;
 
-  // $realtime is taken into a real first, because Verilator rounds it to whole ns inside an expression.
-  function automatic longint exact_ps();
-    real now;
-    now = $realtime;
-    return longint'(now * 1000.0 + 0.5);
-  endfunction
-
   // back-to-back STATUS reads while status_polling is set, each kept with the edge that sampled it
   bit status_polling = 1'b0;
   longint poll_edge_ps [$];
@@ -1454,7 +1468,7 @@ module qrd_tb;
       s_ahb_hwrite = 1'b0;
       s_ahb_hsize = HSIZE_WORD;
       @(posedge hclk);
-      edge_ps = exact_ps();
+      edge_ps = qrd_tb_pkg::exact_ps();
       @(negedge hclk);
     end
     ahb_in_data_phase = 1'b0;
@@ -1466,12 +1480,13 @@ module qrd_tb;
 
   always @(posedge clk) begin
     if (s_desc_tvalid && s_desc_tready && first_accept_ps < 0)
-      first_accept_ps = exact_ps();
+      first_accept_ps = qrd_tb_pkg::exact_ps();
     if (m_res_tvalid && m_res_tready && m_res_tlast)
-      last_delivery_ps = exact_ps();
+      last_delivery_ps = qrd_tb_pkg::exact_ps();
   end
 
-  task automatic status_defaults();
+  // both resets, ENABLE and the streams on, with the subband and a noise scale of the scenario
+  task automatic status_start(output int sigma);
     valid_gap_pct = 0;
     ready_stall_pct = 0;
     stall_bursts = 1'b0;
@@ -1479,15 +1494,21 @@ module qrd_tb;
     pass_beats = 0;
     hold_index = '{-1, -1};
     channel_pause = 1'b0;
-  endtask
-
-  task automatic find_sigma(output int sigma);
+    reset_both();
+    enable_engine();
+    load_scenario(scenario_name);
     sigma = 0;
     for (int k = descriptor_total - 1; k >= 0; k--)
       if (scenario_descriptors[k][1:0] == 2'(MODE_EVALUATE) && scenario_descriptors[k][15:8] != 0)
         sigma = int'(scenario_descriptors[k][15:8]);
     if (sigma == 0)
       fail({"no evaluation with a noise scale in scenario ", scenario_name});
+    start_streams();
+  endtask
+
+  task automatic queue_swap(input int status);
+    queue_descriptor(make_descriptor(MODE_SWAP, 0, 0, 0, '0),
+                     header(descriptors_pushed, MODE_SWAP, 0, status, 0, 0, 0), '1);
   endtask
 
   // The batch is offered to an idle engine after gap clk cycles. BUSY must read 1 from the
@@ -1539,12 +1560,7 @@ module qrd_tb;
     int seq;
     int loads;
     int gap;
-    status_defaults();
-    reset_both();
-    enable_engine();
-    load_scenario(scenario_name);
-    find_sigma(sigma);
-    start_streams();
+    status_start(sigma);
     loads = 0;
     status_polling = 1'b1;
     fork
@@ -1557,8 +1573,7 @@ module qrd_tb;
           busy_batch_start(gap);
           queue_load(BEATS_PER_LOAD);
           loads++;
-          queue_descriptor(make_descriptor(MODE_SWAP, 0, 0, 0, '0),
-                           header(descriptors_pushed, MODE_SWAP, 0, STATUS_OK, 0, 0, 0), '1);
+          queue_swap(STATUS_OK);
           busy_batch_end("swap during a load");
 
           // first descriptor after idle
@@ -1619,8 +1634,7 @@ module qrd_tb;
                                            {18'b0, 6'd49, 6'd48, 6'd47, 6'd46, 6'(round + 56)}),
                            header(descriptors_pushed, MODE_STORE, 5, STATUS_OK, 2, 0, 0),
                            open_mask(5));
-          queue_descriptor(make_descriptor(MODE_SWAP, 0, 0, 0, '0),
-                           header(descriptors_pushed, MODE_SWAP, 0, STATUS_OK, 0, 0, 0), '1);
+          queue_swap(STATUS_OK);
           busy_batch_end("swap after a store");
         end
         status_polling = 1'b0;
@@ -1636,15 +1650,9 @@ module qrd_tb;
     int sigma;
     int expected;
     int guard;
-    status_defaults();
-    reset_both();
-    enable_engine();
-    load_scenario(scenario_name);
-    find_sigma(sigma);
-    start_streams();
+    status_start(sigma);
     queue_load(BEATS_PER_LOAD);
-    queue_descriptor(make_descriptor(MODE_SWAP, 0, 0, 0, '0),
-                     header(descriptors_pushed, MODE_SWAP, 0, STATUS_OK, 0, 0, 0), '1);
+    queue_swap(STATUS_OK);
     wait_results("swap");
     hclk_cycles(40);
     ahb_expect(REG_RESULT_COUNT, 1, '1, "RESULT_COUNT after the swap");
@@ -1696,12 +1704,76 @@ module qrd_tb;
     check_end_state("counters");
   endtask
 
+  // Discarded loads and their swaps raise and clear LOAD_FULL and LOAD_BAD together, so no read
+  // may show one without the other. The STATUS checker of tb/status_skew.sv must be bound in.
+  task automatic test_coherence();
+    int sigma;
+    int loads;
+    int full_reads;
+    status_start(sigma);
+    loads = 0;
+    poll_edge_ps.delete();
+    poll_value.delete();
+    status_polling = 1'b1;
+    fork
+      poll_status();
+      begin
+        for (int k = 0; k < 24; k++) begin
+          queue_load(k % 4 == 3 ? BEATS_PER_LOAD + 6 : 60 + 29 * k);
+          loads++;
+          // every third swap is offered during its load and waits for the tlast beat
+          if (k % 3 != 1) begin
+            wait_until_loads(loads);
+            clk_cycles(3 + 11 * (k % 5));
+          end
+          queue_swap(STATUS_BAD_LOAD);
+          if (k % 2 == 0)
+            queue_descriptor(make_descriptor(MODE_EVALUATE, 0, 2, sigma, {36'b0, 6'd9, 6'd8}),
+                             header(descriptors_pushed, MODE_EVALUATE, 2, STATUS_UNLOADED, 0, 0, 0),
+                             '1);
+          wait_results("discarded load and swap");
+          clk_cycles(5 + 13 * (k % 3));
+        end
+        status_polling = 1'b0;
+      end
+    join
+
+    $display("coherence: %0d STATUS reads, %0d first-stage samples skewed, %0d bits late, %0d changes timed",
+             qrd_tb_pkg::reads, qrd_tb_pkg::skewed_samples, qrd_tb_pkg::late_bits,
+             qrd_tb_pkg::changes_timed);
+    $display("coherence: from an engine change to the address phase of the first read that shows it at most %0d ps (%0.2f hclk cycles), of the last read that does not %0d ps (%0.2f)",
+             qrd_tb_pkg::largest_delay_ps, real'(qrd_tb_pkg::largest_delay_ps) / real'(HCLK_PS),
+             qrd_tb_pkg::largest_stale_ps, real'(qrd_tb_pkg::largest_stale_ps) / real'(HCLK_PS));
+
+    full_reads = 0;
+    foreach (poll_value[k]) begin
+      if (poll_value[k][LOAD_FULL] != poll_value[k][LOAD_BAD] || poll_value[k][COMPUTE_VALID])
+        fail($sformatf("STATUS reads %h at %0d ps, a state the engine never had", poll_value[k],
+                       poll_edge_ps[k]));
+      full_reads += poll_value[k][LOAD_FULL];
+    end
+    if (full_reads == 0)
+      fail("no STATUS read showed a discarded load");
+    if (!qrd_tb_pkg::attached || qrd_tb_pkg::changes_timed == 0)
+      fail("the STATUS checker of tb/status_skew.sv is not bound in or timed no change");
+    if ($test$plusargs("status_skew") && (qrd_tb_pkg::skewed_samples == 0 || qrd_tb_pkg::late_bits == 0))
+      fail("the skew model changed no first-stage sample or left no bit late");
+    if (qrd_tb_pkg::incoherent > 0)
+      fail($sformatf("%0d incoherent STATUS reads, the first: %s", qrd_tb_pkg::incoherent,
+                     qrd_tb_pkg::first_incoherent));
+    if (qrd_tb_pkg::largest_stale_ps >= STATUS_DELAY_HCLK * HCLK_PS)
+      fail($sformatf("a read whose address phase started %0d ps after an engine change showed an older word",
+                     qrd_tb_pkg::largest_stale_ps));
+    check_end_state("coherence");
+  endtask
+
   task automatic run_status_test(input string name);
     test_name = name;
     scenario_name = "smoke";
     case (name)
       "busy": test_busy();
       "counters": test_counters();
+      "coherence": test_coherence();
       default: fail({"unknown test ", name});
     endcase
   endtask
@@ -1736,7 +1808,7 @@ module qrd_tb;
       "rst_hclk": test_rst_hclk();
       "ahb": test_ahb();
       "idle": test_idle();
-      "busy", "counters": run_status_test(test_name);
+      "busy", "counters", "coherence": run_status_test(test_name);
       default: fail({"unknown test ", test_name});
     endcase
 
