@@ -22,7 +22,8 @@ ORFS_COMMAND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONF
 ORFS = $(ORFS_COMMAND) FLOW_VARIANT=$(FLOW_VARIANT) $(FLOW_OPTIONS)
 
 .PHONY: all synth floorplan place cts route final eco stale lanes flow-checks early check-floorplan ci ci-signoff \
-	signoff signoff-a0 own-checks drop-placed pin-plan model bench mutants coverage xcheck rangecheck route-memory docs clean-flow
+	signoff signoff-a0 own-checks drop-placed pin-plan model bench mutants coverage xcheck rangecheck job-starts route-memory \
+	docs clean-flow
 
 all: final
 
@@ -235,17 +236,22 @@ xcheck:
 	  exit 1
 	fi
 
+# bench builds of this makefile, with the kit's models of the memories and of the cells in the RTL
+KIT_MODELS = $(FLOW_HOME)/platforms/asap7/verilog
+BENCH_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4
+SIM_MODELS = python3 scripts/sim_models.py $(KIT_MODELS)/fakeram_256x64.v $(KIT_MODELS)/fakeram7_256x34.v \
+	$(KIT_MODELS)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(KIT_MODELS)/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+BENCH_FILES = python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))'
+
 # the bench with the cell-file row check bound in, every run of design.json, and the check seen to
 # fail on a write and on a read past the last row of column 3
 RANGECHECK = build/rangecheck/check
-KIT_MODELS = $(FLOW_HOME)/platforms/asap7/verilog
 
 rangecheck:
 	rm -rf $(RANGECHECK)
 	mkdir -p $(RANGECHECK)
-	VERILATOR="verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4"
 
-	$$VERILATOR --Mdir $(RANGECHECK)/overrun --top-module cell_file_overrun rtl/cell_file.sv tb/cell_file_bounds.sv \
+	$(BENCH_VERILATOR) --Mdir $(RANGECHECK)/overrun --top-module cell_file_overrun rtl/cell_file.sv tb/cell_file_bounds.sv \
 	  tests/cases/checks/cell_file_overrun.sv > $(RANGECHECK)/overrun.log 2>&1
 	for access in write read; do
 	  if $(RANGECHECK)/overrun/Vcell_file_overrun +access=$$access > $(RANGECHECK)/$$access.log 2>&1; then
@@ -256,14 +262,11 @@ rangecheck:
 	  grep "cell file $$access past the last row: port 1, column 3, row 3" $(RANGECHECK)/$$access.log
 	done
 
-	python3 scripts/sim_models.py --out $(RANGECHECK)/models.v $(KIT_MODELS)/fakeram_256x64.v \
-	  $(KIT_MODELS)/fakeram7_256x34.v $(KIT_MODELS)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-	  $(KIT_MODELS)/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
-	python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))' \
-	  > $(RANGECHECK)/files.txt
+	$(SIM_MODELS) --out $(RANGECHECK)/models.v
+	$(BENCH_FILES) > $(RANGECHECK)/files.txt
 	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
 	  > $(RANGECHECK)/plusargs.txt
-	$$VERILATOR --Mdir $(RANGECHECK)/bench --top-module qrd_tb -o bench $(RANGECHECK)/models.v \
+	$(BENCH_VERILATOR) --Mdir $(RANGECHECK)/bench --top-module qrd_tb -o bench $(RANGECHECK)/models.v \
 	  $$(cat $(RANGECHECK)/files.txt) tb/cell_file_bounds.sv > $(RANGECHECK)/bench.log 2>&1
 
 	run=0
@@ -281,6 +284,47 @@ rangecheck:
 	  fi
 	done < $(RANGECHECK)/plusargs.txt
 	echo "$$failed of $$run bench runs failed with the cell-file row check"
+	[ $$failed -eq 0 ]
+
+# Job starts against the sequencer's slot streams, at 4 lanes and at 3: a second job offered at every
+# gap after the first in each mode, and jobs of one mode queued behind held results. A queued job
+# starts when a held result leaves, beside the job in flight. Holds of 300 to 700 cycles (1 to 500
+# for extensions) end while that job is in its last slots at both lane counts, where a start can
+# meet a slot stream moving on. The bench sets no parameter, so each build reads a copy of the top
+# with its LANES default changed, and every run must report that lane count from the PARAMS register.
+JOB_STARTS = build/job-starts
+JOB_START_RUNS = test=gaps,scenario=gaps_evaluate_odd test=gaps,scenario=gaps_evaluate_even \
+	test=gaps,scenario=gaps_store_odd test=gaps,scenario=gaps_store_even test=gaps,scenario=gaps_extend_odd \
+	test=gaps,scenario=gaps_extend_even test=queued,scenario=queued_evaluate,hold_min=300,hold_max=700,seed=1 \
+	test=queued,scenario=queued_store,hold_min=300,hold_max=700,seed=2 \
+	test=queued,scenario=queued_extend,hold_min=1,hold_max=500,seed=3 \
+	test=queued,scenario=queued_extend,hold_min=1,hold_max=500,seed=4
+
+job-starts:
+	rm -rf $(JOB_STARTS)
+	mkdir -p $(JOB_STARTS)
+	$(SIM_MODELS) --out $(JOB_STARTS)/models.v
+	failed=0
+	for lanes in 4 3; do
+	  build=$(JOB_STARTS)/lanes$$lanes
+	  mkdir -p $$build
+	  sed "s/parameter int LANES = 4$$/parameter int LANES = $$lanes/" rtl/qrd.sv > $$build/qrd.sv
+	  grep -q "parameter int LANES = $$lanes$$" $$build/qrd.sv
+	  $(BENCH_VERILATOR) --Mdir $$build --top-module qrd_tb -o bench $(JOB_STARTS)/models.v \
+	    $$($(BENCH_FILES) | sed "s#rtl/qrd\.sv#$$build/qrd.sv#") > $$build/build.log 2>&1
+	  for run in $(JOB_START_RUNS); do
+	    log=$$build/$$run.log
+	    if timeout 120 $$build/bench +$${run//,/ +} > $$log 2>&1 && grep -q "^BENCH PASS" $$log \
+	        && grep -q " at $$lanes lanes$$" $$log; then
+	      echo "pass LANES $$lanes $$run"
+	    else
+	      echo "FAIL LANES $$lanes $$run ($$log)"
+	      grep -m1 "BENCH FAIL" $$log || true
+	      failed=$$((failed + 1))
+	    fi
+	  done
+	done
+	echo "$$failed job-start runs failed"
 	[ $$failed -eq 0 ]
 
 docs:
@@ -301,7 +345,7 @@ ci:
 	rm -rf build/ci
 	mkdir -p build/ci
 	declare -A jobs
-	background=(ci-signoff xcheck rangecheck route-memory)
+	background=(ci-signoff xcheck rangecheck route-memory job-starts)
 	for step in "$${background[@]}"; do
 	  $(CI_MAKE) $$step > build/ci/$$step.log 2>&1 &
 	  jobs[$$step]=$$!

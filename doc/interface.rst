@@ -585,7 +585,8 @@ Testbench
 with the reference model's vectors in ``tests/cases``, and checks the registers after each
 scenario. Each run is selected by ``+test`` (with ``+scenario`` and ``+seed`` where given) and
 ends with ``BENCH PASS`` or ``BENCH FAIL`` and its reason. A watchdog fails a run that
-delivers no result for 20,000 clk cycles while results are due, or that runs past 400 us.
+delivers no result for 20,000 clk cycles while results are due, or that runs past 400 us
+(600 us in the ``gaps`` runs).
 
 .. list-table::
    :header-rows: 1
@@ -605,6 +606,14 @@ delivers no result for 20,000 clk cycles while results are due, or that runs pas
    * - ``longstall``
      - ``m_res_tready`` held low for 5,000 and then 4,000 cycles with evaluations and
        extensions queued behind it
+   * - ``gaps``
+     - pairs of evaluations, stores or extensions of mixed sizes, each pair on an idle engine with
+       the second descriptor offered at every gap from 0 to 700 clk cycles after the first is taken
+       (one scenario for each mode and parity of the gap), at 4 and 3 lanes (``make job-starts``)
+   * - ``queued``
+     - evaluations, stores or extensions of mixed sizes queued back to back (one scenario for each
+       mode), with every result held back for a random time from ``+hold_min`` to ``+hold_max``
+       clk cycles (1 to 800 unless given), at 4 and 3 lanes (``make job-starts``)
    * - ``rst_clk``
      - ``rst_n`` alone during a load with jobs in flight and a result stalled, then a fresh
        scenario offered from the first cycle after the reset

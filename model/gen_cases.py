@@ -61,6 +61,7 @@ class Scenario:
         self.descriptors = []
         self.invalidate_before = []
         self.loads = []
+        self.trials = []
 
     # channel stream
 
@@ -108,6 +109,9 @@ class Scenario:
     def invalidate(self):
         self.invalidate_before.append(len(self.descriptors))
 
+    def trial(self, gap):
+        self.trials.append((len(self.descriptors), gap))
+
     # output
 
     def write(self):
@@ -124,6 +128,8 @@ class Scenario:
                   ["%08x" % len(self.beats), "%08x" % len(self.descriptors), "%08x" % len(results)])
         if self.invalidate_before:
             write_hex(os.path.join(folder, "invalidate.hex"), ["%08x" % n for n in self.invalidate_before])
+        if self.trials:
+            write_hex(os.path.join(folder, "trials.hex"), ["%04x%04x" % trial for trial in self.trials])
 
         statuses = {}
         for beat0, beat1 in results:
@@ -361,6 +367,138 @@ def invalidate():
     return case
 
 
+# Pairs of jobs of one mode, the second offered 0 to 700 cycles after the first is taken, odd and
+# even gaps in separate runs. A K-user job lasts about 200 + 70 K cycles at 4 lanes, and the first
+# job is drawn long enough to overlap the second where the mode allows.
+GAPS = {"odd": range(1, 701, 2), "even": range(0, 701, 2)}
+
+
+def overlapping_count(rng, gap, largest):
+    counts = [k for k in range(1, largest + 1) if 200 + 70 * k > gap]
+    return int(rng.choice(counts or [largest]))
+
+
+# A job that loses its first slot misses beam 0 of its first column, which hides below the LSB in a
+# user with little of its energy there, so the first user of each job is drawn from the half of the
+# users with the larger share in beam 0.
+def pick_led(rng, channel, count, exclude=()):
+    pool = [u for u in range(qm.USERS) if u not in exclude and u < ZERO_USER]
+    energy = lambda u: sum(abs(complex(*value)) ** 2 for value in channel[u])
+    pool.sort(key=lambda u: -abs(complex(*channel[u][0])) ** 2 / energy(u))
+    lead = int(rng.choice(pool[:len(pool) // 2]))
+    return [lead] + pick_users(rng, count - 1, list(exclude) + [lead])
+
+
+# Fixed pairs cover the gaps at which a second job that started in the cycle a slot stream moved
+# on lost its first slot. There, 1 then 6 users hung at 217 and 224 cycles (at 4 and at 3 lanes),
+# and 6 then 1 returned a wrong result at 381 to 449 cycles (4 lanes) and 418 to 481 (3 lanes).
+def gaps_evaluate(parity, seed):
+    case = Scenario("gaps_evaluate_" + parity, seed)
+    channel = make_subband(case.rng, 128)
+    case.load(channel)
+    case.swap()
+    for gap in GAPS[parity]:
+        if 200 <= gap < 240:
+            counts = (1, 6)
+        elif 370 <= gap < 490:
+            counts = (6, 1)
+        else:
+            counts = (overlapping_count(case.rng, gap, 8), int(case.rng.integers(1, 9)))
+        case.trial(gap)
+        for count in counts:
+            users = pick_led(case.rng, channel, count)
+            case.evaluate(users, int(case.rng.integers(32, 256)))
+    return case
+
+
+def gaps_store(parity, seed):
+    case = Scenario("gaps_store_" + parity, seed)
+    channel = make_subband(case.rng, 128)
+    case.load(channel)
+    case.swap()
+    for gap in GAPS[parity]:
+        counts = (overlapping_count(case.rng, gap, 7), int(case.rng.integers(1, 8)))
+        case.trial(gap)
+        for count in counts:
+            bank = int(case.rng.integers(0, 4))
+            users = pick_led(case.rng, channel, count)
+            case.store(bank, users, int(case.rng.integers(32, 256)))
+    return case
+
+
+# prefix lengths of the four banks for each hundred cycles of gap
+PREFIX_SETS = ((1, 2, 3, 4), (5, 6, 7, 1), (7, 4, 2, 6), (7, 4, 3, 5), (6, 1, 5, 2), (3, 7, 4, 6),
+               (2, 5, 1, 7), (4, 6, 3, 1))
+
+
+# Two candidates on a 7-user prefix and then an extension of a 4-user prefix cover the gaps at
+# which the second job's new layer came out wrong (258 to 350 cycles at 4 lanes, 531 to 554 at 3).
+def gaps_extend(parity, seed):
+    case = Scenario("gaps_extend_" + parity, seed)
+    channel = make_subband(case.rng, 128)
+    case.load(channel)
+    case.swap()
+    stored = None
+    prefixes = [[] for _ in range(4)]
+    for gap in GAPS[parity]:
+        lengths = PREFIX_SETS[gap // 100]
+        if lengths != stored:
+            for bank, count in enumerate(lengths):
+                prefixes[bank] = pick_users(case.rng, count)
+                case.store(bank, prefixes[bank], int(case.rng.integers(32, 256)))
+            stored = lengths
+
+        if 250 <= gap < 360 or 520 <= gap < 570:
+            jobs = ((lengths.index(7), 2), (lengths.index(4), 1 + (gap // 2) % 2))
+        else:
+            jobs = [(int(case.rng.integers(0, 4)), int(case.rng.integers(1, 3))) for _ in range(2)]
+        case.trial(gap)
+        for bank, candidates in jobs:
+            users = pick_led(case.rng, channel, candidates, prefixes[bank])
+            case.extend(bank, users)
+    return case
+
+
+# jobs of one mode queued behind a result stream that is held back
+def queued_evaluate():
+    case = Scenario("queued_evaluate", 909)
+    channel = make_subband(case.rng, 128)
+    case.load(channel)
+    case.swap()
+    for count in (6, 4, 7, 6, 4, 7, 8, 1, 5, 2, 6, 3, 7, 4, 8, 6) * 22:
+        users = pick_led(case.rng, channel, count)
+        case.evaluate(users, int(case.rng.integers(32, 256)))
+    return case
+
+
+def queued_store():
+    case = Scenario("queued_store", 919)
+    channel = make_subband(case.rng, 128)
+    case.load(channel)
+    case.swap()
+    for n, count in enumerate((6, 4, 7, 2, 5, 7, 1, 3, 6, 4) * 30):
+        users = pick_led(case.rng, channel, count)
+        case.store(n % 4, users, int(case.rng.integers(32, 256)))
+    return case
+
+
+def queued_extend():
+    case = Scenario("queued_extend", 929)
+    channel = make_subband(case.rng, 128)
+    case.load(channel)
+    case.swap()
+    for lengths in ((7, 4, 2, 5), (1, 6, 3, 7), (5, 2, 7, 4), (4, 7, 1, 6)) * 4:
+        prefixes = [pick_users(case.rng, count) for count in lengths]
+        for bank, users in enumerate(prefixes):
+            case.store(bank, users, int(case.rng.integers(32, 256)))
+        for n in range(20):
+            bank = int(case.rng.integers(0, 4))
+            candidates = 2 if n % 3 else 1
+            users = pick_led(case.rng, channel, candidates, prefixes[bank])
+            case.extend(bank, users)
+    return case
+
+
 SCENARIOS = {
     "smoke": smoke,
     "modes": modes,
@@ -368,6 +506,15 @@ SCENARIOS = {
     "review": review,
     "idle": idle,
     "invalidate": invalidate,
+    "gaps_evaluate_odd": lambda: gaps_evaluate("odd", 707),
+    "gaps_evaluate_even": lambda: gaps_evaluate("even", 708),
+    "gaps_store_odd": lambda: gaps_store("odd", 717),
+    "gaps_store_even": lambda: gaps_store("even", 718),
+    "gaps_extend_odd": lambda: gaps_extend("odd", 727),
+    "gaps_extend_even": lambda: gaps_extend("even", 728),
+    "queued_evaluate": queued_evaluate,
+    "queued_store": queued_store,
+    "queued_extend": queued_extend,
 }
 
 

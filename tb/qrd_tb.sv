@@ -5,6 +5,7 @@ module qrd_tb;
   localparam int MAX_BEATS = 16384;
   localparam int MAX_DESCRIPTORS = 2048;
   localparam int MAX_RESULTS = 2048;
+  localparam int MAX_TRIALS = 1024;
   localparam int BEATS_PER_LOAD = 1024;
 
   localparam logic [11:0] REG_ID = 12'h000;
@@ -51,6 +52,7 @@ module qrd_tb;
   localparam int STALL_LIMIT = 20000;
   localparam int GROUP_CYCLES_LIMIT = 550;
   localparam int PAIR_CYCLES_LIMIT = 286;
+  localparam real GAPS_WATCHDOG_NS = 600000.0;
 
   logic clk = 1'b0;
   logic hclk = 1'b0;
@@ -146,6 +148,8 @@ module qrd_tb;
   int result_total = 0;
   logic [31:0] invalidate_before [16];
   int invalidate_total = 0;
+  logic [31:0] scenario_trials [MAX_TRIALS];
+  int trial_total = 0;
   int descriptors_queued = 0;
 
   // stimulus and expectation queues
@@ -170,6 +174,7 @@ module qrd_tb;
   bit last_load_good = 1'b0;
   int descriptors_accepted = 0;
   int descriptors_pushed = 0;
+  longint accepted_cycle [4];
   int desc_blocked_cycles = 0;
 
   // hclk-side expectations
@@ -187,6 +192,9 @@ module qrd_tb;
   int pass_beats = 0;
   int hold_index [2] = '{-1, -1};
   int hold_length [2] = '{0, 0};
+  int hold_each_min = 0;
+  int hold_each_max = 0;
+  int held_result = -1;
 
   // checks switched by the test
   bit clk_reset_window = 1'b0;
@@ -344,15 +352,19 @@ module qrd_tb;
   // descriptor stream
   initial begin : descriptor_driver
     logic ready_seen;
+    longint edges;
     ready_seen = 1'b0;
+    edges = 0;
     forever begin
       @(negedge clk);
+      edges++;
       if (s_desc_tvalid && ready_seen) begin
         if (descriptor_fifo.size() > 0)
           void'(descriptor_fifo.pop_front());
         if (!clk_reset_window) begin
           if (s_desc_tdata[1:0] == 2'(MODE_SWAP))
             $display("cycle %0d: swap seq %0d accepted", cycle, descriptors_accepted);
+          accepted_cycle[descriptors_accepted % 4] = edges;
           descriptors_accepted++;
         end
         s_desc_tvalid = 1'b0;
@@ -436,7 +448,7 @@ module qrd_tb;
       if (hold_remaining > 0) begin
         hold_remaining--;
         m_res_tready = 1'b0;
-        if (hold_remaining == 0)
+        if (hold_remaining == 0 && hold_each_max == 0)
           $display("cycle %0d: hold ends, %0d descriptors accepted, %0d results taken", cycle,
                    descriptors_accepted, received_count);
       end else if (hold_point < 2 && received_count == hold_index[hold_point] && !have_first
@@ -445,6 +457,11 @@ module qrd_tb;
                  cycle, hold_length[hold_point], descriptors_accepted, received_count);
         hold_remaining = hold_length[hold_point];
         hold_point++;
+        m_res_tready = 1'b0;
+      end else if (hold_each_max > 0 && received_count != held_result && !have_first
+                   && m_res_tvalid) begin
+        held_result = received_count;
+        hold_remaining = hold_each_min + int'(next_random() % (hold_each_max - hold_each_min + 1));
         m_res_tready = 1'b0;
       end else if (hold_results) begin
         m_res_tready = pass_beats > 0;
@@ -707,12 +724,23 @@ module qrd_tb;
       if (invalidate_total == 0)
         fail({"cannot read ", path, "invalidate.hex"});
     end
+    trial_total = 0;
+    if (test_name == "gaps") begin
+      foreach (scenario_trials[k])
+        scenario_trials[k] = 32'hffff_ffff;
+      $readmemh({path, "trials.hex"}, scenario_trials);
+      while (trial_total < MAX_TRIALS && scenario_trials[trial_total] != 32'hffff_ffff)
+        trial_total++;
+      if (trial_total == 0)
+        fail({"cannot read ", path, "trials.hex"});
+    end
     $display("scenario %s: %0d beats, %0d descriptors, %0d results", name, beat_total,
              descriptor_total, result_total);
   endtask
 
-  // descriptors stop at the first INVALIDATE point
+  // descriptors stop at the first INVALIDATE point or trial
   task automatic queue_scenario();
+    int last;
     for (int k = 0; k < beat_total; k++)
       beat_fifo.push_back(scenario_beats[k]);
     for (int k = 0; k < result_total; k++) begin
@@ -720,7 +748,12 @@ module qrd_tb;
       expect_mask.push_back('1);
     end
     descriptors_queued = 0;
-    queue_descriptors_until(invalidate_total > 0 ? int'(invalidate_before[0]) : descriptor_total);
+    last = descriptor_total;
+    if (invalidate_total > 0)
+      last = int'(invalidate_before[0]);
+    if (trial_total > 0)
+      last = int'(scenario_trials[0][31:16]);
+    queue_descriptors_until(last);
   endtask
 
   task automatic queue_descriptors_until(input int last);
@@ -923,6 +956,69 @@ module qrd_tb;
     queue_scenario();
     start_streams();
     wait_results(scenario_name);
+    check_end_state(scenario_name);
+  endtask
+
+  // Each trial starts on an idle engine. The second descriptor is offered the given gap after the
+  // first is taken, and the run fails if the engine does not take it at once.
+  task automatic test_gaps();
+    int first;
+    int gap;
+    int taken;
+    longint spacing;
+    valid_gap_pct = 0;
+    ready_stall_pct = 0;
+    watchdog_ns = GAPS_WATCHDOG_NS;
+    reset_both();
+    check_reset_values();
+    enable_engine();
+    load_scenario(scenario_name);
+    queue_scenario();
+    start_streams();
+
+    for (int t = 0; t < trial_total; t++) begin
+      first = int'(scenario_trials[t][31:16]);
+      gap = int'(scenario_trials[t][15:0]);
+      if (first < descriptors_queued || first + 2 > descriptor_total)
+        fail($sformatf("trial %0d names descriptor %0d", t, first));
+      queue_descriptors_until(first);
+      while (received_count < results_for(first)) @(negedge clk);
+      clk_cycles(16);
+
+      @(posedge clk);
+      #0.1;
+      taken = descriptors_accepted;
+      queue_descriptors_until(first + 1);
+      repeat (gap + 1) @(posedge clk);
+      #0.1;
+      queue_descriptors_until(first + 2);
+      while (descriptors_accepted < taken + 2) @(posedge clk);
+      spacing = accepted_cycle[(taken + 1) % 4] - accepted_cycle[taken % 4];
+      if (spacing != gap + 1)
+        fail($sformatf("trial %0d: second descriptor taken %0d cycles after the first, not %0d", t,
+                       spacing, gap + 1));
+    end
+    queue_descriptors_until(descriptor_total);
+    wait_results(scenario_name);
+    $display("gaps: %0d trials at %0d lanes", trial_total, lanes);
+    check_end_state(scenario_name);
+  endtask
+
+  // every result held back for +hold_min to +hold_max cycles, with the descriptor stream full
+  task automatic test_queued();
+    valid_gap_pct = 0;
+    ready_stall_pct = 0;
+    hold_each_min = 1;
+    hold_each_max = 800;
+    void'($value$plusargs("hold_min=%d", hold_each_min));
+    void'($value$plusargs("hold_max=%d", hold_each_max));
+    if (hold_each_min < 1 || hold_each_max < hold_each_min)
+      fail($sformatf("hold of %0d to %0d cycles", hold_each_min, hold_each_max));
+    reset_both();
+    check_reset_values();
+    enable_engine();
+    run_scenario(scenario_name);
+    $display("queued: %0d results at %0d lanes", received_count, lanes);
     check_end_state(scenario_name);
   endtask
 
@@ -1429,6 +1525,10 @@ module qrd_tb;
       scenario_name = "smoke";
     if (test_name == "ahb")
       scenario_name = "invalidate";
+    if (test_name == "gaps")
+      scenario_name = "gaps_evaluate_odd";
+    if (test_name == "queued")
+      scenario_name = "queued_evaluate";
     void'($value$plusargs("scenario=%s", scenario_name));
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
@@ -1441,6 +1541,8 @@ module qrd_tb;
       "workload": test_workload();
       "stalls": test_stalls();
       "longstall": test_longstall();
+      "gaps": test_gaps();
+      "queued": test_queued();
       "rst_clk": test_rst_clk();
       "rst_hclk": test_rst_hclk();
       "ahb": test_ahb();

@@ -264,10 +264,10 @@ off. The project's own checks (`scripts/`, described in `doc/checks.rst`) cover 
 The test command is `make ci`, which `.ci/run` calls after installing what a fresh machine
 lacks. It runs the flow through global placement (which stops on a constraint that matches
 nothing, an unconstrained endpoint, an illegal macro or an unconnected supply), and beside it
-`signoff run --only lock,design,bench,mutants,coverage`, the four-state reset simulation and the
-cell-file row check. Once the flow has placed, `signoff run --early` on the placed database runs
-beside the floorplan and scan check. The steps in the background write their logs to `build/ci`,
-and every log is printed before the count of failed steps.
+`signoff run --only lock,design,bench,mutants,coverage`, the four-state reset simulation, the
+cell-file row check and the job-start runs. Once the flow has placed, `signoff run --early` on
+the placed database runs beside the floorplan and scan check. The steps in the background write
+their logs to `build/ci`, and every log is printed before the count of failed steps.
 
 CI time is that of the flow and of `signoff run --early` after it, against an aim of 20 minutes.
 A clean clone of commit ad3bf7c took 9.5 minutes (0 steps failed), beside the first stages of a
@@ -284,6 +284,7 @@ by side 23.2, because the flow itself slowed from 14.4 to 20.0 minutes.
 | `make lanes` | the cell count at LANES 3, 4 and 5 |
 | `make xcheck`, `make docs` | the four-state reset simulation, and a check of the documents |
 | `make rangecheck` | the testbench's runs with a check bound into the cell file that stops on any access past the last row of a column, and that check seen to fail on a bad write and a bad read (`tb/cell_file_bounds.sv`) |
+| `make job-starts` | the testbench built at 4 and at 3 lanes, each running the `gaps` and `queued` runs: a second job of each mode offered at every gap from 0 to 700 cycles after the first, and jobs of one mode queued behind held results (about 6.5 minutes, most of it the two builds) |
 | `make b0` | revision B0: an ECO of A0's routed database to B0's limits (`flow/b0_eco.tcl`, constraints `constraints/qrd_b0_*.sdc`): pins over 180 ps and hold endpoints under the 10 ps uncertainty are found by query and fixed by resizing first and new buffers where that is not enough; only new and resized cells are legalised and only their nets rerouted, in routing sessions of their own as in `make eco`; the clock tree and macros are held, and the clock nets keep A0's wires (held as FIXED wires while B0 routes, `flow/hold_clock_wires.tcl`). On the routed and extracted wires, threshold swaps alone (`flow/b0_eco_swaps.tcl`, no wire or cell moves) then take every pin to 5 ps under its transition limit and every path to 5 ps of setup slack where a data cell has a faster twin. Then the final report and the GDS in `build/flow/results/asap7/qrd/b0` |
 | `make signoff` | the flow to GDS, then the whole sign-off of A0 (`signoff/qrd.toml`) with the project's own checks beside it, and after it B0, built on A0's routed database and signed off (`signoff/qrd_b0.toml`) with its own checks; `make signoff ECO=1` runs the ECO first and signs off its revision as A0, and `RECORD=1` writes each run's figures to `runs/signoff.csv`. `make signoff-a0` and `make signoff-b0` run one revision (`make own-checks` runs the checks alone) |
 | `make views` | the hand-off views of both revisions (GDS, LEF abstract, Liberty at SS, TT and FF, SPEF at each corner, netlist, standalone SDC of each mode, pin order) in `build/views`; see `doc/integration.rst` |
