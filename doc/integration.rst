@@ -33,8 +33,8 @@ constraints.
      - ``constraints/qrd_b0_func.sdc``, ``constraints/qrd_b0_shift.sdc``
 
 B0 follows the foundry's B0 reliability guidance, and every other figure of B0 is A0's. Its ECO
-may resize cells and add buffers, and moves at most 3% of the instances: in release 1.1 it added
-399 cells, resized 45 (two of them by threshold swaps on the routed wires), and moved 24 (0.02%). The clock tree, the
+may resize cells and add buffers, and moves at most 3% of the instances: in release 1.2 it added
+437 cells, resized 39 (four of them by threshold swaps on the routed wires), and moved 15 (0.01%). The clock tree, the
 macros, the pins and the outline are those of A0, and ``signoff/qrd_b0.toml`` holds the tree, the
 pins, their order and the outline to A0's database. A0 is signed off with ``signoff/qrd.toml``
 and B0 with ``signoff/qrd_b0.toml``, and the result of each run is recorded in ``runs/``.
@@ -488,18 +488,17 @@ writes the views of both. ``make b0`` rebuilds B0 alone from an existing A0 data
 Open items
 ----------
 
-Both revisions of release 1.1 are signed off, from one uninterrupted ``make signoff ECO=1
-RECORD=1`` in a clean checkout (``runs/release-1.1.rst``). A0 (run ``a5e``) ended ``SIGNOFF PASS``
-in the whole sign-off run of ``signoff/qrd.toml``, B0 (run ``b0``) in that of
-``signoff/qrd_b0.toml``, each with the project's own checks passing beside it. Their figures are
-in ``runs/signoff.csv``. Each passed ``signoff run --release`` (A0 29 passed, B0 30 passed).
-``make views`` wrote every view of both (``make views-a0`` and ``make views-b0``), so the views of
-both are hand-off views.
+Both revisions of release 1.2 come from one uninterrupted ``make signoff ECO=1 RECORD=1``
+(``runs/release-1.2.rst``). A0 (run ``a5e``) ended ``SIGNOFF PASS`` in the whole sign-off run of
+``signoff/qrd.toml`` with the project's own checks passing beside it. B0 (run ``b0``) ended ``SIGNOFF PASS`` in that of ``signoff/qrd_b0.toml``,
+also with its own checks passing. Their figures
+are in ``runs/signoff.csv``. ``make views`` and ``signoff run --release`` were not run on release
+1.2, so the views must be written with ``make views`` before hand-off.
 
 Items that the SoC should know:
 
 * B0's clock nets keep A0's wires: B0's routing held them as fixed wires, and the own check
-  ``frozen_tree`` found 0 of 728 clock nets with other wires. Sign-off read B0's mean clk arrival
-  at SS 0.4 ps over A0's (382.8 against 382.4 ps) with the same clock cells and wires; balance the
-  parent against the views of the revision that it instantiates.
+  ``frozen_tree`` found 0 of 725 clock nets with other wires. Sign-off read B0's mean clk arrival
+  at SS 0.06 ps under A0's (358.49 against 358.55 ps) with the same clock cells and
+  wires; balance the parent against the views of the revision that it instantiates.
 * The SRAM timing, the SRAM power and the SRAM share of the drop are estimates (see Power above).

@@ -281,3 +281,33 @@ standard-cell area of the synthesised netlist with the SRAMs.
      - 0
      - 23,535
      - ``release-1.1.rst``
+   * - a5 (release 1.2)
+     - 213bec5
+     - the flow of release 1.1 on the repaired RTL in ``make signoff ECO=1 RECORD=1``, no swap: skew at SS on estimated wires 64.8 ps after the tree's swaps; route 0 violations after pass 5 (1 h 01 min, 35.9 GB)
+     -
+     -
+     -
+     - 0
+     - 0
+     - 23,562
+     - ``release-1.2.rst``
+   * - a5e (release 1.2)
+     - 213bec5
+     - A0 of release 1.2: ECO of ``a5`` (17 threshold swaps, 1 hold buffer, one routing session, no DRT-1231, no swap on the routed wires); whole sign-off ``SIGNOFF PASS`` (28 passed), own checks pass (``clock_skew`` 70.0 ps)
+     - 5.7 (sign-off, SS)
+     - 0
+     - 7.1 (sign-off, FF)
+     - 0
+     - 0
+     - 23,562
+     - ``release-1.2.rst``
+   * - b0 (release 1.2)
+     - 213bec5
+     - B0 of release 1.2: ECO of ``a5e`` (437 cells added, 39 resized, 15 moved, 0.011%), one routing session with the 725 clock nets' wires held (0 changed), no DRT-1231, 4 threshold swaps on the routed wires; whole sign-off ``SIGNOFF PASS`` (29 passed), own checks pass
+     - 15.7 (sign-off, SS)
+     - 0
+     - 3.7 (sign-off, FF, 10 ps uncertainty)
+     - 0
+     - 0
+     - 23,562
+     - ``release-1.2.rst``
