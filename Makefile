@@ -115,7 +115,10 @@ eco: final
 	  RUN_SCRIPT=$(CURDIR)/flow/eco_swaps.tcl RUN_LOG_NAME_STEM=6_eco_routed_swaps run
 	$(ORFS_COMMAND) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_CORES) do-6_report do-gds
 
-# the A0 revision that is signed off, and on whose routed database B0 starts
+# The A0 revision that is signed off, and on whose routed database B0 starts: the ECO of the flow's
+# routed database unless ECO=0. Without the ECO, run a5's routed database misses setup at SS
+# (-3.2 ps on sign-off's extraction, 15 endpoints), so ECO=0 serves only to sign off the flow alone.
+ECO ?= 1
 SIGNED = $(if $(filter 1,$(ECO)),$(ECO_VARIANT),$(FLOW_VARIANT))
 
 include flow/b0.mk
@@ -160,9 +163,9 @@ check-floorplan: flow-checks
 	fi
 	grep "^FAIL" build/flow/check_floorplan_bad.log
 
-# Sign-off of both revisions. A0 is the routed database of the revision, or of its ECO with ECO=1;
-# RECORD=1 writes the figures of each to runs/signoff.csv. A0 is signed off with the project's own
-# checks beside it, and then B0 is built on A0's routed database and signed off with its own checks.
+# Sign-off of both revisions. A0 is the ECO of the flow's routed database, or with ECO=0 the routed
+# database itself; RECORD=1 writes the figures of each to runs/signoff.csv. A0 is signed off with the
+# project's own checks beside it, and then B0 is built on A0's routed database and signed off with its own checks.
 # The two run one after the other, because A0's sign-off beside B0's detailed routing took 80 GB of
 # memory and swap in release 1.0. Both logs are printed at the end, and a fail in either fails the
 # target. The ECO target is phony, so the two sign-offs are told (BUILT=1) that A0 is built already.
