@@ -117,7 +117,7 @@ eco: final
 
 # The A0 revision that is signed off, and on whose routed database B0 starts: the ECO of the flow's
 # routed database unless ECO=0. Without the ECO, run a5's routed database misses setup at SS
-# (-3.2 ps on sign-off's extraction, 15 endpoints), so ECO=0 serves only to sign off the flow alone.
+# (-3.2 ps on sign-off's extraction, runs/release-1.2.rst), so ECO=0 only signs off the flow alone.
 ECO ?= 1
 SIGNED = $(if $(filter 1,$(ECO)),$(ECO_VARIANT),$(FLOW_VARIANT))
 

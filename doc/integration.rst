@@ -479,7 +479,7 @@ Rebuilding
 ----------
 
 The repository rebuilds both revisions from its own checkout and the installed tools.
-``make signoff ECO=1`` builds A0 (the flow of run ``a5`` to GDS and its ECO) and signs it off, then
+``make signoff`` builds A0 (the flow of run ``a5`` to GDS and its ECO) and signs it off, then
 builds B0 as an ECO of A0's routed database (repairs, rerouting of the touched nets, then threshold
 swaps on the routed wires) and signs it off at B0's limits. ``make views`` then
 writes the views of both. ``make b0`` rebuilds B0 alone from an existing A0 database, and

@@ -187,3 +187,32 @@ not change the picture at this scale.
 
 The whole command ended at 20:02 (5 h 51 min) and exited 0. Memory in use peaked at
 36.5 GiB over the whole command, with no swap.
+
+Repeat: make signoff in a clean clone
+-------------------------------------
+
+``make signoff`` with no options (ECO on by default since commit 0f6c52a) ran once in a clean clone
+of 0f6c52a, with ``build/`` linked to an empty folder and nothing else on the machine, from
+18:08:42 on. The clone had no lock folder beside it, so sign-off's ``lock`` check had nothing to
+compare (N/A); ``signoff lock`` in the project's checkout passed. The RTL, constraints, flow and
+ECO scripts are those of the build above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+     - Result
+   * - the flow, run ``a5``
+     - 20:45
+     - skew at SS on estimated wires 64.8 ps after the tree's swaps, router violations 35,264,
+       4,568, 3,178, 117, 4 and 0 after passes 0 to 5, as in the build above
+   * - A0's ECO, run ``a5e``
+     - 22:00
+     - on sign-off's extraction of ``a5``: setup -3.2 ps, hold +4.3 ps; 17 setup swaps; after
+       routing, setup +5.7 ps and hold +7.1 ps, 0 swaps on the routed wires
+   * - A0's sign-off with the own checks
+     - 22:40
+     - ``SIGNOFF PASS qrd: 28 passed``, synth_cells and every other figure as in the build above (setup_slack_ns=0.005664,
+       hold_slack_ns=0.007097, power_mw=123.08, wire_length_um=7.1784e+05); own checks 0 failed
+       (utilisation 51.79%, hold buffers 2.74%, SLVT 3.65%, idle power 12.89%, clock skew 70.0 ps)

@@ -154,7 +154,7 @@ about 6.5 minutes and the STATUS coherence runs about 1.5 minutes of it, in the 
 | `make status-skew` | the STATUS coherence run with a checker bound into the register block, with and without a model of unequal arrival and late resolution in the status synchroniser, and that check seen to fail on a STATUS word taken without two agreeing samples (`tb/status_skew.sv`) |
 | `make job-starts` | the testbench built at 4 and at 3 lanes, each running the `gaps` and `queued` runs: a second job of each mode offered at every gap from 0 to 700 cycles after the first, and jobs of one mode queued behind held results (about 6.5 minutes, most of it the two builds) |
 | `make b0` | revision B0: an ECO of A0's routed database to B0's limits (`flow/b0_eco.tcl`, constraints `constraints/qrd_b0_*.sdc`): pins over 180 ps and hold endpoints under the 10 ps uncertainty are found by query and fixed by resizing first and new buffers where that is not enough; only new and resized cells are legalised and only their nets rerouted, in routing sessions of their own as in `make eco`; the clock tree and macros are held, and the clock nets keep A0's wires (held as FIXED wires while B0 routes, `flow/hold_clock_wires.tcl`). On the routed and extracted wires, threshold swaps alone (`flow/b0_eco_swaps.tcl`, no wire or cell moves) then take every pin to 5 ps under its transition limit and every path to 5 ps of setup slack where a data cell has a faster twin. Then the final report and the GDS in `build/flow/results/asap7/qrd/b0` |
-| `make signoff` | the flow to GDS, then the whole sign-off of A0 (`signoff/qrd.toml`) with the project's own checks beside it, and after it B0, built on A0's routed database and signed off (`signoff/qrd_b0.toml`) with its own checks; `make signoff ECO=1` runs the ECO first and signs off its revision as A0, and `RECORD=1` writes each run's figures to `runs/signoff.csv`. `make signoff-a0` and `make signoff-b0` run one revision (`make own-checks` runs the checks alone) |
+| `make signoff` | the flow to GDS and A0's ECO of it (`make eco`), then the whole sign-off of A0, the ECO's revision (`signoff/qrd.toml`), with the project's own checks beside it, and after it B0, built on A0's routed database and signed off (`signoff/qrd_b0.toml`) with its own checks. `ECO=0` signs off the flow's routed database as A0 without the ECO: in release 1.2's build that database (run `a5`) misses setup at SS by 3.2 ps on sign-off's extraction (runs/release-1.2.rst), so only the default signs off. `RECORD=1` writes each run's figures to `runs/signoff.csv`. `make signoff-a0` and `make signoff-b0` run one revision (`make own-checks` runs the checks alone) |
 | `make views` | the hand-off views of both revisions (GDS, LEF abstract, Liberty at SS, TT and FF, SPEF at each corner, netlist, standalone SDC of each mode, pin order) in `build/views`; see `doc/integration.rst` |
 
 ## Documents
