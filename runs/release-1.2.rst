@@ -216,3 +216,12 @@ ECO scripts are those of the build above.
      - ``SIGNOFF PASS qrd: 28 passed``, synth_cells and every other figure as in the build above (setup_slack_ns=0.005664,
        hold_slack_ns=0.007097, power_mw=123.08, wire_length_um=7.1784e+05); own checks 0 failed
        (utilisation 51.79%, hold buffers 2.74%, SLVT 3.65%, idle power 12.89%, clock skew 70.0 ps)
+   * - B0's ECO, run ``b0``
+     - swaps on the routed wires by 23:38; the final report and GDS had not ended when this record
+       was written
+     - 437 cells added, 35 resized, 15 of 136,680 moved (0.01%); routing session 11,136, 718, 295, 7
+       and 0 violations after passes 0 to 4, 0 of 725 clock nets with other wires after routing; on
+       the routed wires 1 transition swap and 3 setup swaps, as in the build above
+   * - B0's sign-off with the own checks
+     - not started when this record was written
+     - no verdict is recorded for this repeat

@@ -27,7 +27,10 @@ with 47 GiB of memory and no swap (below, and runs/release-1.2.rst): A0 is run
 `a5e`'s routed database). Each figure comes from the whole sign-off run of its revision (`signoff
 run signoff/qrd.toml -D rev=a5e --record`, `signoff run signoff/qrd_b0.toml -D base=a5e --record`)
 on the routed and extracted layout, with the project's own checks beside it, and is recorded in
-runs/signoff.csv.
+runs/signoff.csv. `make signoff` with no options (the ECO is on unless `ECO=0`) in a clean clone of
+commit 0f6c52a built the same A0 and signed it off with every figure equal to those below; its B0
+had passed its ECO with the same changes when the record was written, and its sign-off had not
+ended (runs/release-1.2.rst, "Repeat").
 
 | Target | Limit | A0, run `a5e` | B0, run `b0` |
 |---|---|---|---|
